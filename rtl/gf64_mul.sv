@@ -23,7 +23,7 @@ module gf64_mul (
   localparam int          GROUP_WIDTH  = WIDTH + GROUP_BITS - 1;
 
   // Column of the reduction matrix: bit p is the coefficient of x^position in x^p mod the field
-  function automatic logic [FULL_WIDTH-1:0] reduction_column(input int position);
+  function automatic logic [FULL_WIDTH-1:0] reduction_column(input logic [5:0] position);
     logic [WIDTH-1:0]      residue;
     logic [FULL_WIDTH-1:0] column;
     residue = 1;
@@ -48,14 +48,13 @@ module gf64_mul (
   // Group g holds operand_a times operand_b[8g+7:8g], before its shift by 8g
   for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_group
     for (genvar column = 0; column < GROUP_WIDTH; column++) begin : g_column
-      logic [GROUP_BITS-1:0] terms;
+      localparam int FIRST = (column < WIDTH) ? 0 : column - WIDTH + 1;
+      localparam int LAST  = (column < GROUP_BITS) ? column : GROUP_BITS - 1;
 
-      for (genvar offset = 0; offset < GROUP_BITS; offset++) begin : g_term
-        if (column >= offset && column - offset < WIDTH) begin : g_used
-          assign terms[offset] = operand_a[column - offset] & operand_b[GROUP_BITS * group + offset];
-        end else begin : g_unused
-          assign terms[offset] = 1'b0;
-        end
+      logic [LAST-FIRST:0] terms;
+
+      for (genvar offset = FIRST; offset <= LAST; offset++) begin : g_term
+        assign terms[offset - FIRST] = operand_a[column - offset] & operand_b[GROUP_BITS * group + offset];
       end
 
       assign group_sum[group][column] = ^terms;
@@ -71,14 +70,13 @@ module gf64_mul (
   // -------------------------------------------------------------------------
 
   for (genvar column = 0; column < FULL_WIDTH; column++) begin : g_full
-    logic [GROUP_COUNT-1:0] terms;
+    localparam int FIRST = (column < GROUP_WIDTH) ? 0 : (column - GROUP_WIDTH + GROUP_BITS) / GROUP_BITS;
+    localparam int LAST  = (column / GROUP_BITS < GROUP_COUNT) ? column / GROUP_BITS : GROUP_COUNT - 1;
 
-    for (genvar group = 0; group < GROUP_COUNT; group++) begin : g_term
-      if (column >= GROUP_BITS * group && column - GROUP_BITS * group < GROUP_WIDTH) begin : g_used
-        assign terms[group] = group_sum_q[group][column - GROUP_BITS * group];
-      end else begin : g_unused
-        assign terms[group] = 1'b0;
-      end
+    logic [LAST-FIRST:0] terms;
+
+    for (genvar group = FIRST; group <= LAST; group++) begin : g_term
+      assign terms[group - FIRST] = group_sum_q[group][column - GROUP_BITS * group];
     end
 
     assign full_product[column] = ^terms;
