@@ -22,12 +22,14 @@ module gf64_mul (
   localparam int          GROUP_COUNT  = WIDTH / GROUP_BITS;
   localparam int          GROUP_WIDTH  = WIDTH + GROUP_BITS - 1;
 
-  // Column of the reduction matrix: bit p is the coefficient of x^position in x^p mod the field
+  // Bit p of a reduction column is the coefficient of x^position in x^p mod the field
   function automatic logic [FULL_WIDTH-1:0] reduction_column(input logic [5:0] position);
     logic [WIDTH-1:0]      residue;
     logic [FULL_WIDTH-1:0] column;
+
     residue = 1;
     column  = '0;
+
     for (int power = 0; power < FULL_WIDTH; power++) begin
       column[power] = residue[position];
       residue       = {residue[WIDTH-2:0], 1'b0} ^ (residue[WIDTH-1] ? FIELD_LOW : '0);
