@@ -64,9 +64,16 @@ module node_port (
   end
 
   always_ff @(posedge clk) begin
-    if (request_load) begin
+    if (reset_early) begin
+      node_req_write <= 1'b0;
+    end else if (request_load) begin
       node_req_write <= request_write;
-      node_req_addr  <= request_address;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (request_load) begin
+      node_req_addr <= request_address;
     end
   end
 

@@ -326,7 +326,9 @@ module update_unit #(
     if (read_grant) begin
       s3_pass <= granted_pass;
     end
-    s4_pass <= '{walk: s3_pass.walk, level: s3_pass.level, lane: s3_pass.lane};
+    s4_pass.walk  <= s3_pass.walk;
+    s4_pass.level <= s3_pass.level;
+    s4_pass.lane  <= s3_pass.lane;
     s5_pass <= s4_pass;
   end
 
@@ -596,7 +598,11 @@ module update_unit #(
 
         STATE_FILL: begin
           fill_zero <= parent_counter == 56'd0;
-          state     <= (parent_counter == 56'd0) ? STATE_VICTIM : STATE_READ;
+          if (parent_counter == 56'd0) begin
+            state <= STATE_VICTIM;
+          end else begin
+            state <= STATE_READ;
+          end
         end
 
         STATE_READ: begin
