@@ -21,34 +21,85 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.25, "target_ns": 1.25},
-    {"port": "axi_clk", "period_ns": 2.5, "target_ns": 2.5}
+    {
+      "port": "clk",
+      "period_ns": 1.25,
+      "target_ns": 1.25
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.5,
+      "target_ns": 2.5
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "more_resets": [
-    {"port": "axi_rst_n", "active": "low", "sync": true},
-    {"port": "node_rst_n", "active": "low", "sync": true}
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": true
+    },
+    {
+      "port": "node_rst_n",
+      "active": "low",
+      "sync": true
+    }
   ],
   "bench": {
     "top": "todi_itdb_tb",
-    "files": ["tb/todi_itdb_tb.sv"],
-    "inc": ["tb"],
-    "data": [],
-    "seconds": 40,
+    "files": [
+      "tb/todi_itdb_tb.sv"
+    ],
+    "inc": [
+      "tb"
+    ],
+    "data": [
+      "tests/cases/hash_vectors.hex",
+      "tests/cases/mac_vectors.hex"
+    ],
+    "seconds": 10,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=unshared",
+      "+test=misses",
+      "+test=walk_order",
+      "+test=region",
+      "+test=tamper",
+      "+test=axi",
+      "+test=reset_mid",
+      "+test=reset_min",
+      "+test=node_reset",
+      "+test=random +seed=1",
+      "+test=random +seed=2"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/todi_model.py",
-  "macros": ["fakeram7_64x256", "fakeram7_64x28"],
+  "macros": [
+    "fakeram7_64x256",
+    "fakeram7_64x28"
+  ],
   "platform": "asap7",
   "flow": {
     "config": "flow/flow.mk",
-    "sdc": ["constraints/todi_itdb_func.sdc", "constraints/todi_itdb_shift.sdc"]
+    "sdc": [
+      "constraints/todi_itdb_func.sdc",
+      "constraints/todi_itdb_shift.sdc"
+    ]
   },
-  "goal": {"figure": "bench_shared_line_interval", "claimed": null},
+  "goal": {
+    "figure": "bench_shared_line_interval",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
-    "documents": ["A Custom Instruction Approach for Hardware and Software Implementations of Finite Field Arithmetic over F2^163 using Gaussian Normal Bases"]
+    "documents": [
+      "A Custom Instruction Approach for Hardware and Software Implementations of Finite Field Arithmetic over F2^163 using Gaussian Normal Bases"
+    ]
   }
 }
