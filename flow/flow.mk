@@ -1,0 +1,286 @@
+# ============================================================================
+# flow.mk  Implementation flow from RTL to placement
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design and platform
+# ----------------------------------------------------------------------------
+
+DESIGN          := todi_itdb
+PLATFORM_DIR    := $(FLOW_HOME)/platforms/asap7
+LIB_DIR         := $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR         := $(PLATFORM_DIR)/lef
+
+BUILD           := build/$(DESIGN)
+STAMPS          := $(BUILD)/stamps
+REPORTS         := $(BUILD)/reports
+LOGS            := $(BUILD)/logs
+
+THREADS         := 4
+PYTHON          := python3
+OPENROAD        := openroad -no_init -exit -threads $(THREADS)
+OPENROAD_PY     := openroad -no_init -exit -threads $(THREADS) -python
+YOSYS           := yosys
+
+# RTL in design order, as the design description lists it
+RTL_FILES ?= $(shell $(PYTHON) -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+
+MACROS          := fakeram7_64x256 fakeram7_64x28
+MACRO_LIBS      := $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+MACRO_LEFS      := $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+
+TECH_LEF        := $(LEF_DIR)/asap7_tech_1x_201209.lef
+CELL_LEFS       := $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                   $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef \
+                   $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+
+# Liberty of one flavour at one corner
+cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_INVBUF_$(1)_$(2)_nldm_220122.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_OA_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SIMPLE_$(1)_$(2)_nldm_211120.lib.gz \
+            $(LIB_DIR)/asap7sc7p5t_SEQ_$(1)_$(2)_nldm_220123.lib
+
+FLAVOURS        := LVT RVT SLVT
+SLOW_LIBS       := $(foreach flavour,$(FLAVOURS),$(call cell_libs,$(flavour),SS))
+FAST_LIBS       := $(foreach flavour,$(FLAVOURS),$(call cell_libs,$(flavour),FF))
+
+SDC_FUNC        := constraints/todi_itdb_func.sdc
+SDC_SHIFT       := constraints/todi_itdb_shift.sdc
+
+# ----------------------------------------------------------------------------
+# Settings by stage
+# ----------------------------------------------------------------------------
+
+# Synthesis
+MAP_FLAVOURS    := LVT
+CLOCK_PERIOD_PS := 1250
+SYNTH_DRIVER    := BUFx2_ASAP7_75t_L
+ABC_LOAD_FF     := 5
+
+# Floorplan
+CORE_UTILIZATION := 48
+ASPECT_RATIO    := 2
+SIGNAL_LAYERS   := M2-M7
+
+# Placement
+PLACE_CORNERS   := slow
+PLACE_DENSITY   := 0.62
+SCAN_CHAINS     := 16
+AXI_SCAN_CHAINS := 1
+
+# ----------------------------------------------------------------------------
+# Stage stamps
+# ----------------------------------------------------------------------------
+
+# A stamp holds the hash of a stage's inputs and settings. It is rewritten
+# only when that hash changes, so dates alone never redo a stage.
+stamp = $(PYTHON) flow/stamp.py $(1) $(2) -- $(3)
+
+.PHONY: FORCE
+FORCE:
+
+export FLOW_HOME DESIGN
+
+# ----------------------------------------------------------------------------
+# Approved cells
+# ----------------------------------------------------------------------------
+
+APPROVED        := $(BUILD)/cells/approved.txt
+DONT_USE        := $(BUILD)/cells/dont_use.txt
+
+$(STAMPS)/cells.sha: FORCE
+	@$(call stamp,$@,scripts/approved_cells.py $(SLOW_LIBS),)
+
+$(APPROVED) $(DONT_USE) &: $(STAMPS)/cells.sha
+	@mkdir -p $(dir $(APPROVED)) $(REPORTS) $(LOGS)
+	@$(PYTHON) scripts/approved_cells.py --approved $(APPROVED) --dont-use $(DONT_USE) $(SLOW_LIBS)
+
+.PHONY: cells
+cells: $(APPROVED)
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+SYNTH_SETTINGS  := $(MAP_FLAVOURS) $(CLOCK_PERIOD_PS) $(SYNTH_DRIVER) $(ABC_LOAD_FF)
+
+$(STAMPS)/synth.sha: $(DONT_USE) FORCE
+	@$(call stamp,$@,flow/synth.tcl $(RTL_FILES) $(DONT_USE) $(SLOW_LIBS) $(MACRO_LIBS),$(SYNTH_SETTINGS) $(RTL_FILES))
+
+$(BUILD)/synth.v: $(STAMPS)/synth.sha
+	@echo "synthesis: $@"
+	@mkdir -p $(REPORTS) $(LOGS)
+	@RESULT_DIR=$(BUILD) REPORT_DIR=$(REPORTS) RTL_FILES="$(RTL_FILES)" \
+	DONT_USE=$(DONT_USE) CELL_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	MAP_LIBS="$(foreach flavour,$(MAP_FLAVOURS),$(call cell_libs,$(flavour),SS))" \
+	CLOCK_PERIOD_PS=$(CLOCK_PERIOD_PS) DRIVER_CELL=$(SYNTH_DRIVER) ABC_LOAD_FF=$(ABC_LOAD_FF) \
+	TIEHI_CELL="TIEHIx1_ASAP7_75t_L H" TIELO_CELL="TIELOx1_ASAP7_75t_L L" BUFFER_CELL="BUFx2_ASAP7_75t_L A Y" \
+	$(YOSYS) -c flow/synth.tcl > $(LOGS)/synth.log 2>&1 || (tail -20 $(LOGS)/synth.log; exit 1)
+	@$(PYTHON) scripts/audit_cells.py --approved $(APPROVED) --dont-use $(DONT_USE) \
+	  $(addprefix --macro ,$(MACROS)) $@ > $(REPORTS)/synth_audit.txt || (cat $(REPORTS)/synth_audit.txt; exit 1)
+	@cat $(REPORTS)/synth_audit.txt
+
+.PHONY: synth
+synth: $(BUILD)/synth.v
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+LEFS            := $(TECH_LEF) $(CELL_LEFS) $(MACRO_LEFS)
+FLOORPLAN_SETTINGS := $(CORE_UTILIZATION) $(ASPECT_RATIO) $(SIGNAL_LAYERS)
+
+$(STAMPS)/floorplan.sha: $(BUILD)/synth.v FORCE
+	@$(call stamp,$@,flow/floorplan.py $(BUILD)/synth.v $(LEFS) $(SLOW_LIBS) $(MACRO_LIBS),$(FLOORPLAN_SETTINGS))
+
+$(BUILD)/1_floorplan.odb: $(STAMPS)/floorplan.sha
+	@echo "floorplan: $@"
+	@NETLIST=$(BUILD)/synth.v LEFS="$(LEFS)" LIBS="$(SLOW_LIBS) $(MACRO_LIBS)" RESULT=$@ \
+	CORE_UTILIZATION=$(CORE_UTILIZATION) \
+	ASPECT_RATIO=$(ASPECT_RATIO) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+	$(OPENROAD_PY) flow/floorplan.py > $(LOGS)/floorplan.log 2>&1 || (tail -20 $(LOGS)/floorplan.log; exit 1)
+	@grep '^floorplan:' $(LOGS)/floorplan.log
+
+.PHONY: floorplan
+floorplan: $(BUILD)/1_floorplan.odb
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/pdn.sha: $(BUILD)/1_floorplan.odb FORCE
+	@$(call stamp,$@,flow/pdn.tcl $(BUILD)/1_floorplan.odb,)
+
+$(BUILD)/2_pdn.odb: $(STAMPS)/pdn.sha
+	@echo "pdn: $@"
+	@INPUT=$(BUILD)/1_floorplan.odb RESULT=$@ \
+	$(OPENROAD) flow/pdn.tcl > $(LOGS)/pdn.log 2>&1 || (tail -20 $(LOGS)/pdn.log; exit 1)
+
+.PHONY: pdn
+pdn: $(BUILD)/2_pdn.odb
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+PLACE_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+            SDC=$(SDC_FUNC) DONT_USE=$(DONT_USE) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+            PLACE_DENSITY=$(PLACE_DENSITY) REPORT_DIR=$(REPORTS) CORNERS="$(PLACE_CORNERS)"
+PLACE_INPUTS = flow/load.tcl $(SDC_FUNC) $(DONT_USE)
+
+$(STAMPS)/global_place.sha: $(BUILD)/2_pdn.odb FORCE
+	@$(call stamp,$@,flow/global_place.tcl $(PLACE_INPUTS) $(BUILD)/2_pdn.odb,$(PLACE_DENSITY) $(PLACE_CORNERS))
+
+$(BUILD)/3_1_global.odb: $(STAMPS)/global_place.sha
+	@echo "global placement: $@"
+	@$(PLACE_ENV) INPUT=$(BUILD)/2_pdn.odb RESULT=$@ \
+	$(OPENROAD) flow/global_place.tcl > $(LOGS)/global_place.log 2>&1 || (tail -20 $(LOGS)/global_place.log; exit 1)
+
+$(STAMPS)/scan.sha: $(BUILD)/3_1_global.odb FORCE
+	@$(call stamp,$@,flow/scan.py $(BUILD)/3_1_global.odb,$(SCAN_CHAINS) $(AXI_SCAN_CHAINS))
+
+$(BUILD)/3_2_scan.odb: $(STAMPS)/scan.sha
+	@echo "scan: $@"
+	@INPUT=$(BUILD)/3_1_global.odb RESULT=$@ REPORT=$(REPORTS)/scan_chains.txt \
+	SCAN_CHAINS=$(SCAN_CHAINS) AXI_SCAN_CHAINS=$(AXI_SCAN_CHAINS) \
+	$(OPENROAD_PY) flow/scan.py > $(LOGS)/scan.log 2>&1 || (tail -20 $(LOGS)/scan.log; exit 1)
+	@grep '^scan:' $(LOGS)/scan.log
+
+$(STAMPS)/place.sha: $(BUILD)/3_2_scan.odb FORCE
+	@$(call stamp,$@,flow/place.tcl flow/report_timing.tcl $(PLACE_INPUTS) $(BUILD)/3_2_scan.odb,$(PLACE_CORNERS))
+
+$(BUILD)/3_place.odb: $(STAMPS)/place.sha
+	@echo "placement: $@"
+	@$(PLACE_ENV) INPUT=$(BUILD)/3_2_scan.odb RESULT=$@ RESULT_DEF=$(BUILD)/3_place.def \
+	RESULT_VERILOG=$(BUILD)/3_place.v STAGE=place \
+	$(OPENROAD) flow/place.tcl > $(LOGS)/place.log 2>&1 || (tail -20 $(LOGS)/place.log; exit 1)
+	@INPUT=$@ IMAGE=$(REPORTS)/place.png \
+	$(OPENROAD_PY) flow/place_image.py > $(LOGS)/place_image.log 2>&1
+	@$(PYTHON) scripts/audit_cells.py --approved $(APPROVED) --dont-use $(DONT_USE) \
+	  $(addprefix --macro ,$(MACROS)) $(BUILD)/3_place.def > $(REPORTS)/place_audit.txt \
+	  || (cat $(REPORTS)/place_audit.txt; exit 1)
+	@cat $(REPORTS)/place_summary.txt
+
+.PHONY: global_place scan place
+global_place: $(BUILD)/3_1_global.odb
+scan: $(BUILD)/3_2_scan.odb
+place: $(BUILD)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Checks run in continuous integration
+# ----------------------------------------------------------------------------
+
+CI_DB           := $(BUILD)/3_2_scan.odb
+
+# Unconstrained endpoints, unmatched constraints, illegal macros and floating
+# supplies, in each mode
+.PHONY: ci-flow-checks
+ci-flow-checks: $(CI_DB)
+	@for mode in func shift; do \
+	  $(PLACE_ENV) SDC=constraints/todi_itdb_$$mode.sdc MODE=$$mode INPUT=$(CI_DB) \
+	  $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/ci_$$mode.log 2>&1; status=$$?; \
+	  grep '^CI ' $(LOGS)/ci_$$mode.log || tail -5 $(LOGS)/ci_$$mode.log; \
+	  [ $$status -eq 0 ] || exit 1; \
+	done
+
+.PHONY: check-floorplan
+check-floorplan: $(CI_DB)
+	$(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(BUILD)/1_floorplan.odb --placed $(CI_DB) \
+	  --utilization $(CORE_UTILIZATION) --aspect-ratio $(ASPECT_RATIO) \
+	  --scan-chains $(SCAN_CHAINS) --signal-layers $(SIGNAL_LAYERS)
+
+.PHONY: check-placed
+check-placed: $(BUILD)/3_place.odb
+	$(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(BUILD)/1_floorplan.odb \
+	  --placed $(BUILD)/3_place.odb --legalized \
+	  --utilization $(CORE_UTILIZATION) --aspect-ratio $(ASPECT_RATIO) \
+	  --scan-chains $(SCAN_CHAINS) --signal-layers $(SIGNAL_LAYERS)
+
+.PHONY: early
+early: $(CI_DB)
+	signoff run signoff/$(DESIGN).toml --early $(CI_DB)
+
+.PHONY: ci-flow
+ci-flow: ci-flow-checks check-floorplan early
+
+# ----------------------------------------------------------------------------
+# Tests of the cell scripts and the floorplan check
+# ----------------------------------------------------------------------------
+
+TEST_CASES      := tests/cases
+TEST_BUILD      := build/tests
+
+# Each bad input must make its script fail
+.PHONY: test-cells
+test-cells:
+	@mkdir -p $(TEST_BUILD)/cells
+	$(PYTHON) scripts/approved_cells.py --approved $(TEST_BUILD)/cells/approved.txt \
+	  --dont-use $(TEST_BUILD)/cells/dont_use.txt $(TEST_CASES)/cells/mixed.lib
+	diff $(TEST_CASES)/cells/mixed_approved.txt $(TEST_BUILD)/cells/approved.txt
+	! $(PYTHON) scripts/approved_cells.py --approved $(TEST_BUILD)/cells/unused.txt \
+	  --dont-use $(TEST_BUILD)/cells/unused_dont_use.txt $(TEST_CASES)/cells/unnamed_drive.lib
+	! $(PYTHON) scripts/audit_cells.py --approved $(TEST_BUILD)/cells/approved.txt \
+	  --dont-use $(TEST_BUILD)/cells/dont_use.txt $(TEST_CASES)/cells/withheld_netlist.v
+	! $(PYTHON) scripts/audit_cells.py --approved $(TEST_BUILD)/cells/approved.txt \
+	  --dont-use $(TEST_BUILD)/cells/dont_use.txt $(TEST_CASES)/cells/slvt_heavy.def
+	@echo "test-cells: every case behaved as expected"
+
+.PHONY: test-check-floorplan
+test-check-floorplan: $(CI_DB)
+	@mkdir -p $(TEST_BUILD)/floorplan
+	INPUT=$(CI_DB) RESULT=$(TEST_BUILD)/floorplan/flipped_tag.odb \
+	  $(OPENROAD_PY) $(TEST_CASES)/floorplan/flip_tag.py > $(LOGS)/test_flip_tag.log 2>&1
+	! $(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(BUILD)/1_floorplan.odb \
+	  --placed $(TEST_BUILD)/floorplan/flipped_tag.odb --utilization $(CORE_UTILIZATION) \
+	  --aspect-ratio $(ASPECT_RATIO) --scan-chains $(SCAN_CHAINS) --signal-layers $(SIGNAL_LAYERS)
+	@echo "test-check-floorplan: the flipped tag macro was caught"
+
+.PHONY: test-ci-checks
+test-ci-checks: $(CI_DB)
+	@mkdir -p $(TEST_BUILD)/sdc
+	cat $(SDC_FUNC) $(TEST_CASES)/sdc/unmatched_port.sdc > $(TEST_BUILD)/sdc/unmatched.sdc
+	! $(PLACE_ENV) SDC=$(TEST_BUILD)/sdc/unmatched.sdc MODE=func INPUT=$(CI_DB) \
+	  $(OPENROAD) flow/ci_checks.tcl > $(LOGS)/test_ci_unmatched.log 2>&1
+	grep 'CI FAIL: constraint matches nothing' $(LOGS)/test_ci_unmatched.log
+	@echo "test-ci-checks: the unmatched port was caught"

@@ -1,0 +1,42 @@
+==========
+Flow runs
+==========
+
+1. Runs
+=======
+
+Each row is one run of the flow on the block, at SS with ideal clocks, 40 ps
+of setup uncertainty and the 5% (10% on the SRAMs) derates of the functional
+constraints. Slack is in ps. Overflow is that of global placement. Area is
+the standard-cell area, taps included. The runs before the full RTL used a
+stand-in top with the full port list and the eight macros, and their figures
+are not carried here.
+
+The table lists every run that reached a figure on the full RTL.
+
+=================  ============  =========  ========  =====  ===========  ===  ========
+Run                Stage         Setup WNS  TNS       Hold   Overflow     DRC  Area um2
+=================  ============  =========  ========  =====  ===========  ===  ========
+place_abc_buffers  global place  stopped    stopped   n/a    not reached  n/a  n/a
+place_scan_enable  placement     -2,182.8   -5,318.4  +19.5  0.099        n/a  11,820.0
+place_first        placement     +62.0      0         +20.0  0.099        n/a  11,924.6
+place_second       placement     +105.2     0         +19.5  0.099        n/a  11,908.7
+=================  ============  =========  ========  =====  ===========  ===  ========
+
+Hold is read before the clock tree and means little. No run has been routed,
+so no DRC count exists yet. place_second differs from place_first only in the
+RTL, whose node_req_write register gained its reset. Its worst clk path runs
+from the head of the group queue in u_leaf_cam to the group_leaf register
+(+105.2 ps). The root counter increments follow at +126 ps, mapped as a
+ripple of AND gates.
+
+2. Records
+==========
+
+The records below give the cause and the fix of each run that changed the
+flow.
+
+- ``pdn_m8_stacks.rst``: stacked vias from the rails to M9 through M8 straps.
+- ``place_abc_buffers.rst``: synthesis buffers removed ahead of global
+  placement.
+- ``place_scan_enable.rst``: scan_en buffered while free of its case analysis.
