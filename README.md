@@ -1,0 +1,75 @@
+# Todi-ITDB
+
+Todi-ITDB is the store-side integrity-tree block of a secure-enclave client CPU, one beside
+each memory controller. It takes 512-bit lines drained from the last-level cache, gives each
+line a new 56-bit version from its leaf counter, and keeps an arity-8 counter tree of six
+levels and its MACs consistent in memory. The block holds a 32-entry drain buffer with a leaf
+CAM, a two-way 128-node counter cache, two GF(2^64) hash lanes and an AXI4-Lite register file.
+It is built on ASAP7 at 800 MHz with the yield-approved cell set, as one flat block named
+`todi_itdb` with eight SRAM macros.
+
+![Placed layout](runs/placed.png)
+
+The picture shows the placed block (run `place_second`): the line macros at the south end of
+each column, the four counter-cache data macros in the middle band with the two tag macros in
+the channel between them, and the hash lanes and node port in the north band.
+
+## Status
+
+The block is not signed off. The RTL, the testbench, the protocol models and the flow through
+placement are in place; clock tree, routing and the full sign-off run are the open work. Every
+known miss is listed in `signoff/pending`.
+
+The table compares the targets with the measured results. Figures come from commit `49db05c`
+unless the run says otherwise.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +105 ps placed, ideal clocks | `make place` (place_second) |
+| Hold at FF | >= 0 | not yet measured | |
+| AXI4-Lite clock | 2.5 ns, divided, synchronous | +553 ps placed, ideal clocks | `make place` (place_second) |
+| Shared-line interval (runs of four, hits) | <= 8 cycles | 5.97 | bench `test=workload` |
+| Unshared-line interval (hits) | <= 24 cycles | 24.00 | bench `test=unshared` |
+| Hit latency without contention | <= 8 cycles | 8 | bench `test=workload` |
+| Withheld cells in the netlist | none | none (synthesis and placement) | `make place` audit |
+| SLVT share of instances | <= 28% | 0% | `make place` audit |
+| Outline and utilization | 1:2, 48% | 142.1 x 283.0 um core, 48.7% | `make floorplan` |
+| Pin edges | drain W, line and node E, keystream N, AXI and clocks S | as required | `make check-floorplan` |
+| Routing layers | signals M1 to M7, grid M8 and M9 | signals M2 to M7 | `make check-floorplan` |
+| Static IR drop per rail | <= 3% | not yet measured | |
+
+The synthesized netlist has 78,950 cells and 15,006 flops (run place_second), well above the
+50,000-instance estimate of the plan. Two hash lanes are kept (`NUM_MULTIPLIERS = 2`), because
+the throughput targets are set for two lanes and one lane gives half the rate.
+
+## Use
+
+The project needs the installed tools OpenROAD, Yosys (with read_slang), Verilator, Icarus
+Verilog, KLayout and the sign-off command `signoff`, and the ASAP7 platform under
+`$FLOW_HOME/platforms/asap7`. Only `signoff` judges sign-off; a run that ends in SIGNOFF PASS
+is signed off, and none has yet.
+
+| Command | What it does |
+|---|---|
+| `make ci` | The test command: lint, `signoff run --only lock,design,bench`, the four-state reset check, synthesis and the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make place` | Synthesis, floorplan, supply grid, placement and scan stitching |
+| `make model` | The two Murphi models of the counter-tree protocol (needs the rumur package; outside CI) |
+| `make xcheck` | Four-state reset check in Icarus |
+| `make scan-shift-check` | Shift simulation through all sixteen scan chains of the placed netlist |
+| `make -C tests/formal gf64_mul` | Proof of the GF(2^64) multiplier against a plain reference |
+| `tests/run_one_lane.sh` | The one-lane build (`NUM_MULTIPLIERS = 1`) under a shortened workload |
+
+## Layout of the repository
+
+| Folder | Contents |
+|---|---|
+| `rtl/` | SystemVerilog RTL, one module per file |
+| `macros/` | Behavioural models of the two SRAM macros |
+| `tb/` | Self-checking top-level testbench |
+| `model/` | Python reference model and Murphi protocol models |
+| `constraints/` | SDC for the `func` and `shift` modes |
+| `flow/`, `scripts/` | OpenROAD and Yosys stages, floorplan and scan scripts, cell audit |
+| `signoff/` | Sign-off configuration, locked limits and the pending list |
+| `doc/` | Specification, interface, integration notes and design review |
+| `runs/` | Run table, run records and the layout picture |
+| `tests/` | Test inputs (`tests/cases/`), formal proof, scan and reset check harnesses |
