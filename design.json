@@ -52,6 +52,7 @@
   "bench": {
     "top": "todi_itdb_tb",
     "files": [
+      "tb/todi_itdb_tb_pkg.sv",
       "tb/todi_itdb_tb.sv"
     ],
     "inc": [

@@ -14,7 +14,7 @@ rm -f "$build"/*.log
 
 verilator --binary --timing -j 4 -Wno-fatal \
   --top-module todi_itdb_one_lane_tb \
-  -Itb macros/*.sv tb/icg_model.sv rtl/*.sv tb/todi_itdb_one_lane_tb.sv \
+  -Itb tb/todi_itdb_tb_pkg.sv macros/*.sv tb/icg_model.sv rtl/*.sv tb/todi_itdb_one_lane_tb.sv \
   -Mdir "$build" -o one_lane_sim > "$build/build.log" 2>&1
 if [ $? -ne 0 ]; then
   grep -E '%Error' "$build/build.log" | head -20
