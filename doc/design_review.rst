@@ -7,10 +7,10 @@ Todi-ITDB Design Review
 
 The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Every finding below was fixed in the
-plan. Test names are runs of the self-checking testbench
-(``bench run test=NAME``), and ``make model`` runs the two Murphi models of
-specification section 16. The model runs pass. The bench and sign-off runs
-named here have not yet been run.
+plan. Testbench runs are named by their plusargs (``+test=NAME``), flow and
+check runs by their make target, and flow runs by their entry in the run
+table. Section 5 gives the state of every run named here, and a run that has
+not been run yet is marked so in the tables.
 
 .. list-table::
    :header-rows: 1
@@ -28,38 +28,39 @@ named here have not yet been run.
      - high
      - A miss at level k keeps the passes below k, parks the result of level
        k-1, and resumes the walk at level k.
-     - ``bench run test=misses``, ``make model`` (pass pipeline)
+     - ``+test=misses``, ``+test=walk_order``, ``make model``
    * - 2
      - Two walks miss one ancestor, both read it and both install it, one
        copy stale. A later refill fails its check in normal traffic.
      - high
      - One miss handler, one walk in flight, a probe before each read. A
        present node is never read and never installed twice.
-     - ``bench run test=misses``, ``make model`` (node messages)
+     - ``+test=misses``, ``make model`` (node messages)
    * - 3
      - Joining the oldest open group reorders one leaf's lines: a (x, slot 0)
        opens G1, b (x) opens G2, c (y, same leaf) joins G1, and they leave a,
        c, b.
      - medium
      - A line joins only the youngest open group of its leaf.
-     - ``bench run test=walk_order``
+     - ``+test=walk_order``
    * - 4
      - Valid and ready outputs gated straight from a reset pin leave 85 ps
        for ``line_valid`` and 150 ps for ``ks_req_valid`` across at least
        270 um.
      - high
      - Each reset is registered in copies beside each edge's port registers,
-       and the outputs come from flops.
-     - Placed timing at SS (``signoff run --early``),
-       ``bench run test=reset_mid``
+       and the outputs come from flops (two stages per copy since R1).
+     - ``make place`` (run ``place_second``), ``+test=reset_mid``,
+       ``+test=reset_min``
    * - 5
      - With one lane, the leaf result waits in the lane for the pad of a
-       missing level-1 node whose check needs the same lane: deadlock.
+       missing level-1 node whose check needs the same lane, and the walk
+       deadlocks.
      - high
      - Parked results leave the lane for a register of their own. Fill
        checks use a lane for eight cycles, from the fill buffer.
-     - ``make model`` (pass pipeline, one and two lanes),
-       ``bench run test=misses`` on the one-lane bench top
+     - ``make model`` (one and two lanes), ``+test=misses``,
+       ``tests/run_one_lane.sh``
    * - 6
      - A level-3 check fails with level-2 and level-1 responses queued.
        After ``rst_n`` the first new read is paired with stale data and
@@ -67,43 +68,43 @@ named here have not yet been run.
      - high
      - Outstanding reads are tracked across a core reset and their responses
        dropped (flag of C6 and C8).
-     - ``bench run test=node_reset``, ``make model`` (node messages)
+     - ``+test=node_reset``, ``make model``, ``make model-broken``
    * - 7
      - A zero root is the wrong test for a fresh tree. ``ENABLE`` toggled
        during the first walk takes a new ``TREE_BASE`` mid-walk.
      - medium
      - A core ``STARTED`` flag, set by the first walk and cleared only by
        ``rst_n``. Key and region writes get SLVERR after it.
-     - ``bench run test=axi``
+     - ``+test=axi``
    * - 8
      - ``axi_rst_n`` alone clears the integrity error, its address and
        ``irq`` while the core stays stopped, and loses ``KEY_VALID``.
      - medium
      - Core status lives in the ``clk`` domain and is cleared only by
        ``rst_n``. ``irq`` is registered from the core's bit.
-     - ``bench run test=tamper``, ``bench run test=region``,
-       ``bench run test=reset_mid``
+     - ``+test=tamper``, ``+test=region``, ``+test=reset_mid``
    * - 9
      - Node port pins behind the way-1 macro column: 1,024 data nets over
        macros that block M1 to M4, with about 914 usable M6 tracks.
      - medium
      - Node port pins on the east edge of the north band, buses entering the
        channel from its north end.
-     - Global route overflow after placement, pin-side check in CI
+     - ``make check-floorplan`` (pin sides), placement overflow in
+       ``place_second``, global routing overflow (not yet run)
    * - 10
      - Trees matched at SS leave ``axi_clk`` about 19 ps early at FF, and
        about 150 crossing bits miss hold by 15 to 20 ps.
      - medium
      - Trees matched at the fast corner, hold buffers budgeted on those bits.
-     - Sign-off hold at FF in ``func``
+     - Hold at FF in ``func`` after the clock tree (not yet run)
    * - 11
      - In shift mode the divided ``axi_clk`` is 20 ns, over the 10 ns shift
        period.
      - medium
      - The shift constraints create ``axi_clk`` on its port at 10 ns, in
        phase with ``clk``. The divider is bypassed under test.
-     - ``signoff run --early`` in ``shift``, scan shift simulation of every
-       chain
+     - ``make ci-flow-checks`` (both modes), ``make early``,
+       ``make scan-shift-check``
 
 2. Cases Against the Revised Plan
 =================================
@@ -125,42 +126,42 @@ answered by an architecture change of section 3.
        MAC.
      - high
      - Fixed by C1
-     - ``bench run test=walk_order``, ``make model`` (pass pipeline)
+     - ``+test=walk_order``, ``make model`` (pass pipeline)
    * - 2
      - Two walks pin both ways of a level-4/5 set and hang the miss handler.
      - high
      - Fixed by C3 (and C1)
-     - ``bench run test=misses``
+     - ``+test=misses``
    * - 3
      - An AXI reset before the first walk makes the block run with a zero
        key.
      - high
      - Fixed by C5
-     - ``bench run test=axi``
+     - ``+test=axi``
    * - 4
      - Interleaved walks overwrite a hash result that still waits for its
        pad.
      - high
      - Fixed by C1
-     - ``make model`` (pass pipeline), ``bench run test=workload``
+     - ``make model`` (pass pipeline), ``+test=workload``
    * - 5
      - Asserting both resets together loses track of an outstanding node
        read.
      - high
      - Fixed by C6
-     - ``bench run test=node_reset``, ``make model`` (node messages)
+     - ``+test=node_reset``, ``make model`` (node messages)
    * - 6
      - Two lines to one address outside the protected region may leave in
        the wrong order.
      - medium
      - Fixed by C4
-     - ``bench run test=region``
+     - ``+test=region``
 
 3. Architecture Changes
 =======================
 
-The changes below were made to the plan. Each answers a failing case or has
-the reason given.
+The changes below were made to the plan after the cases of section 2. Each
+answers a failing case or has the reason given.
 
 .. list-table::
    :header-rows: 1
@@ -177,52 +178,264 @@ the reason given.
      - One walk in flight, owning the pass slots from its leaf pass to its
        level-5 pass, also while it is stopped. Under a miss no line
        overtakes it.
-     - ``make model``, ``bench run test=walk_order``,
-       ``bench run test=workload``, ``bench run test=unshared``
+     - ``make model``, ``+test=walk_order``, ``+test=workload``,
+       ``+test=unshared``
    * - C2
-     - With one walk, a second pass on a node with an outstanding MAC write
-       can only come from the next walk, so generation and pin bits are no
+     - With one walk, a second pass on a node with a pending MAC write can
+       only come from the next walk, so generation and pin bits are no
        longer needed.
      - medium
-     - A pass waits while its node has an outstanding MAC write. The miss
-       handler starts only when the lanes hold no MAC result.
-     - ``make model``, ``make model-broken`` (the model without the hold must
-       fail), ``bench run test=random``
+     - A pass waits while its node has a pending MAC write. The miss handler
+       starts only when the lanes are empty.
+     - ``make model``, ``make model-broken`` (the model without the hold
+       must fail). The testbench cannot reach the hold at the fixed pass
+       spacing.
    * - C3
      - Case 2.
      - high
      - Level 4 in sets 56 to 59 and level 5 in sets 60 to 63, so the eight
        level-5 nodes always fit.
-     - ``bench run test=misses``
+     - ``+test=misses``
    * - C4
      - Case 6.
      - medium
      - The drain buffer is a circular FIFO and only its head leaves. Walks
        run in group opening order.
-     - ``bench run test=region``, ``bench run test=walk_order``
+     - ``+test=region``, ``+test=walk_order``
    * - C5
      - Case 3.
      - high
      - ``KEY_STAGED``, set by a ``KEY_HI`` write and cleared by either reset,
        gates the shadow load and ``ENABLE``.
-     - ``bench run test=axi``
+     - ``+test=axi``
    * - C6
      - Case 5.
      - high
      - Input ``node_rst_n``, asserted only with ``rst_n``, is the only reset
        of the outstanding-read flag.
-     - ``bench run test=node_reset``, ``make model``,
-       ``make model-broken`` (the model whose core reset clears the flag must
-       fail)
+     - ``+test=node_reset``, ``make model``, ``make model-broken`` (the
+       model whose core reset clears the flag must fail)
    * - C7
      - Letting the output read win made ``drain_ready`` depend on the output
        side and held the input register.
      - low
      - A drain write wins over an output read, which moves one cycle later.
-       ``drain_ready`` is a plain registered output.
-     - ``bench run test=workload``, ``bench run test=random``
+       Replaced by R6 (section 4, finding 6).
+     - ``+test=workload``
    * - C8
      - The handler waits for each response, so a count is not needed.
      - low
      - At most one node read outstanding, tracked by one flag.
-     - ``make model`` (node messages), ``bench run test=node_reset``
+     - ``make model`` (node messages), ``+test=node_reset``
+
+4. Findings on the Revised Plan
+===============================
+
+A further review of the plan as revised by C1 to C8 worked the pass
+schedule, the resets and the register rules through cycle by cycle, and
+reported the fourteen findings below. Each is answered by an item of a
+second revision (R1 to R13), which the specification and the RTL follow. The same
+review found no fault in the set mapping, the node offsets, the pin counts
+per edge, the ``drain_ready`` threshold, the 8-cycle hit latency on an idle
+block, the miss handler's order under node-port back-pressure, or the parked
+register under a second miss.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - With a single registered reset, the valid and ready flops fall one
+       cycle after the logic enters reset. A line accepted in that cycle is
+       cleared from the input register although the sender saw it taken, and
+       AXI writes and node responses are lost the same way.
+     - high
+     - R1. Each reset is registered twice per edge. The logic takes the
+       second stage and the valid and ready flops the first, so the ports
+       are low in exactly the cycles of logic reset.
+     - ``+test=reset_mid``, ``+test=reset_min``, ``+test=node_reset``,
+       ``make xcheck``
+   * - 2
+     - ``ENABLE`` set again during a flush sweep lets a walk update a node
+       that the sweep then writes back with its old MAC and marks clean. The
+       MAC write does not set dirty, so memory keeps the old MAC and the next
+       fill of the node fails its check.
+     - high
+     - R2. Once begun, the sweep runs until no line is dirty, and walks wait
+       for it while lines are accepted. A MAC write also sets the dirty bit.
+     - ``+test=random`` (``ENABLE`` cleared and set again during a flush,
+       tree check after the final flush), ``+test=reset_mid``
+   * - 3
+     - With MAC writes ahead of reads, each MAC write falls on a read slot
+       and pushes later passes back. Back-to-back walks take 25.5 cycles
+       instead of 24 with two lanes, and 51 instead of 48 with one.
+     - medium
+     - R3. Reads go ahead of MAC writes, which take the two free cycles of
+       every four.
+     - ``+test=unshared`` (24.00), ``+test=workload`` (5.97),
+       ``tests/run_one_lane.sh`` (48.00)
+   * - 4
+     - The level-5 pad, requested in the cycle after its S5, arrives one
+       cycle behind the level-3 pad of the same lane. A lane that forms its
+       MAC only when the write is granted then uses the wrong pad and stores
+       a wrong MAC.
+     - medium
+     - R4. The level-5 pad is requested at S5+4, and a lane forms its MAC as
+       soon as H and the pad are both present.
+     - ``+test=workload``, ``+test=unshared``, ``+test=random`` (every MAC
+       checked after each flush)
+   * - 5
+     - Read literally, the lane-free rule makes pass 2 wait for the MAC
+       write of pass 0, so a two-lane walk takes 40 to 48 cycles instead of
+       24.
+     - medium
+     - R5. The snapshot register must be free at S5 and the earlier result
+       must have had its pad requested by then. Its MAC write lands before
+       the next snapshot's last block enters.
+     - ``+test=unshared`` (24.00), ``tests/run_one_lane.sh`` (48.00)
+   * - 6
+     - With drain writes winning every meeting, lines accepted in every cycle
+       behind a hitting line hold back its output read until the buffer is
+       full, and the line leaves after 36 cycles instead of 8.
+     - medium
+     - R6. A drain write and an output read take turns. The read wins the
+       cycle after it loses, with ``drain_ready`` low, so a hitting line is
+       delayed by one cycle at most.
+     - ``+test=workload`` (``hit_latency`` 8 for an isolated line, at most 9
+       with a line accepted in every cycle behind it)
+   * - 7
+     - A group id is the entry of its first line, which can leave and be
+       reused while the versions of its group are still being written. A
+       writer that searches by group id gives the new line the old leaf's
+       counter.
+     - medium
+     - R7. The member set is latched as a 32-bit mask when the group is
+       taken, and versions are written only from it, two per cycle.
+     - ``+test=random``, ``+test=workload`` (versions checked per address)
+   * - 8
+     - During a core reset alone, a ``KEY_HI`` write and a later
+       ``CTRL.ENABLE`` write may each be taken or refused depending on the
+       reading, and an ``ENABLE`` write in the cycle in which the reset
+       appears may be kept or cleared.
+     - medium
+     - R8. While the register side sees the core in reset, ``ENABLE`` and
+       ``KEY_STAGED`` are held at 0, and writes of ``CTRL``, ``KEY_LO`` and
+       ``KEY_HI`` get SLVERR with no effect.
+     - ``+test=axi`` (``CTRL``, ``KEY_LO`` and ``KEY_HI`` written during a
+       core reset), ``+test=reset_min``
+   * - 9
+     - ``STATUS.REGION_ERROR`` is marked both write-one-to-clear and cleared
+       only by ``rst_n``, and the outcome of a set and a clear at one edge is
+       not given.
+     - low
+     - R9. The bit is write-one-to-clear and cleared by ``rst_n``. The clear
+       acts once, and a set at the same edge wins.
+     - ``+test=region`` (clear followed by lines outside the region at 0 to
+       14 cycles, no set after the clear lost). The exact same-edge case is
+       checked only through that pattern.
+   * - 10
+     - Several AXI accesses have two answers: a non-secure access to an
+       unmapped offset, a ``STATUS`` write without bit 4, a ``CTRL`` write
+       with ``wdata[0]`` = 1 and ``wstrb[0]`` = 0, and a ``KEY_HI`` write
+       with no strobe.
+     - low
+     - R10. Protection is checked first, then decode, then the rules of the
+       register. A field is written only where its strobe is 1, and a
+       ``STATUS`` write is OKAY.
+     - ``+test=axi`` (bad ``AxPROT`` at unmapped and misaligned offsets,
+       masked ``CTRL`` and ``KEY_HI`` strobes)
+   * - 11
+     - Whether an offered line or node request is withdrawn on an integrity
+       stop or a core reset is not stated, and the receivers are not reset
+       with the core.
+     - low
+     - R11. An integrity error stops new transfers on every port and keeps
+       an asserted valid until its handshake. A core reset withdraws every
+       valid, and the integration notes tell the receivers.
+     - ``+test=tamper`` (a line held at the output across the error leaves
+       when taken), ``+test=reset_mid``, the testbench's stopped-port
+       monitor in every run
+   * - 12
+     - ``node_rst_n`` has no input budget, so it is an unconstrained
+       endpoint. A test from a random start without it can leave the
+       outstanding-read flag set, and the first miss then waits for ever.
+     - low
+     - R12. ``node_rst_n`` takes the node port's 0.55 ns input budget, and
+       every test from a random start asserts it with ``rst_n``.
+     - ``make ci-flow-checks`` (unconstrained endpoints),
+       ``+test=node_reset``, the power-on reset of every run (``node_rst_n``
+       with ``rst_n``, never alone), ``make xcheck``
+   * - 13
+     - With ``ENABLE`` = 1 and no walk yet, a ``KEY_HI`` or ``PROT_BASE``
+       write answers OKAY but is never used. After an AXI reset alone with
+       ``STARTED`` = 1, ``PROT_BASE`` and ``TREE_BASE`` read 0 while the core
+       keeps its shadows.
+     - low
+     - R10. Staging writes get SLVERR while ``ENABLE`` is 1 as well. The
+       read-back after an AXI reset is left as it is, because it affects no
+       value in use, and the interface and integration notes state it.
+     - ``+test=axi`` (staging writes after ``ENABLE`` and before the first
+       walk refused, with ``STARTED`` = 0)
+   * - 14
+     - The group close point is given as S2 in one place and S3 in another,
+       so a line of the same leaf accepted one cycle after the first is
+       versioned by the first walk in one design and about 24 cycles later
+       in another.
+     - low
+     - R13. A group closes in the cycle of ``group_take`` (S3 of its leaf
+       pass), and a line whose CAM compare is earlier joins it.
+     - ``+test=walk_order``, ``+test=workload`` (runs of four lines under
+       one leaf)
+
+5. State of the Runs
+====================
+
+The table gives the state of every run named above, from its latest run on
+the RTL as it stands. The testbench figures are given in "Todi-ITDB
+Integrity-Tree Drain Buffer", section 16.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Run
+     - State
+   * - ``make model``
+     - Passes: 91,008 states (node messages), 2,230,823 (pass pipeline, one
+       lane) and 6,556,554 (two lanes), no error. The pipeline model follows
+       the pass schedule before R2 to R4 ("Todi-ITDB Integrity-Tree Drain
+       Buffer", section 18.2).
+   * - ``make model-broken``
+     - Passes: both altered models are rejected.
+   * - All twelve testbench runs (``+test=workload``, ``+test=unshared``,
+       ``+test=misses``, ``+test=walk_order``, ``+test=region``,
+       ``+test=tamper``, ``+test=axi``, ``+test=reset_mid``,
+       ``+test=reset_min``, ``+test=node_reset``, ``+test=random +seed=1``,
+       ``+test=random +seed=2``)
+     - Pass under ``signoff run --only lock,design,bench``, the command of
+       ``make bench``. The reset, register and tamper runs and
+       ``+test=workload`` also pass from random and all-ones start states.
+   * - ``tests/run_one_lane.sh``
+     - Passes (workload, unshared and misses runs with one lane).
+   * - ``make xcheck``
+     - Passes: no control output is unknown in 422 cycles after the reset
+       pins are released.
+   * - ``make scan-shift-check``
+     - Passes on the placed netlist: 16 chains, 15,006 scan flops.
+   * - ``make place`` (run ``place_second``)
+     - Setup WNS +105.2 ps, TNS 0, at SS with ideal clocks. Global placement
+       overflow 0.099. Audit passes.
+   * - ``make check-floorplan``, ``make ci-flow-checks``, ``make early``
+     - Pass on the placed database.
+   * - ``make -C tests/formal gf64_mul``
+     - Passes (no violation from a free start state).
+   * - Mutants and coverage (``make mutants``)
+     - Not yet run.
+   * - Clock tree, hold at FF, global and detailed routing, static IR drop,
+       DRC, LVS and ``make signoff``
+     - Not yet run.

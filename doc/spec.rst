@@ -21,8 +21,10 @@ memory controller, and the pads that finish each MAC come from the
 neighbouring keystream engine. Keys and region registers are on AXI4-Lite.
 
 The number of hash lanes, ``NUM_MULTIPLIERS`` (1 or 2, default 2), sets the
-throughput and nothing else. Figures in this document that rest on the
-pre-synthesis size estimate are marked as estimates.
+throughput and nothing else. The block is built with two lanes, because the
+throughput targets are set for two. The ports and registers are specified in
+"Todi-ITDB Ports and Registers", and the rules for the neighbouring blocks
+in "Todi-ITDB Integration".
 
 2. Units
 ========
@@ -38,15 +40,17 @@ The RTL contains one module per unit, as listed in the table below.
    * - ``drain_ingress``
      - Drain handshake, 552-bit input register, region check
    * - ``drain_buffer``
-     - 32 entries in a circular FIFO (address, group, version), line data in
-       two ``fakeram7_64x256`` (``u_line_low``, ``u_line_high``)
+     - 32 entries in a circular FIFO (address, group, version), member sets
+       and version writes, line data in two ``fakeram7_64x256``
+       (``u_line_low``, ``u_line_high``)
    * - ``leaf_cam``
-     - Leaf-address compare over the entries, group FIFO in opening order
+     - Leaf-address compare over the entries, group queue in opening order
    * - ``line_egress``
      - Head-of-FIFO output, line macro read, line out register
    * - ``counter_cache``
      - 64 sets of 2 ways, data in four ``fakeram7_64x256``, tags in two
-       ``fakeram7_64x28``, valid, dirty and LRU in flops, stages S2 to S5
+       ``fakeram7_64x28``, valid, dirty and LRU in flops, stages S2 to S5,
+       macro port arbitration
    * - ``update_unit``
      - Walk scheduler, keystream requests, miss handler, flush sweep
    * - ``mac_engine``
@@ -71,75 +75,61 @@ The RTL contains one module per unit, as listed in the table below.
 
 ``clk`` runs at 800 MHz. ``axi_clk`` runs at 400 MHz and is divided from
 ``clk`` outside the block, so every rising edge of ``axi_clk`` coincides
-with a rising edge of ``clk``. Transfers between the two domains are timed
-as paths between related clocks, and no synchronizer is used. The two clock
-trees enter on separate south-edge ports and share no cell.
+with a rising edge of ``clk``. Transfers between the two domains start and
+end at flops and are timed as paths between related clocks, with no
+synchronizer. The crossing carries 136 bits. Toward the core go the
+programming registers, the clear of ``REGION_ERROR`` and the read word
+select, and back come one 32-bit read word, three status levels and the core
+reset. No pulse crosses from ``clk`` to ``axi_clk``.
 
-3.2 Reset Behaviour
+3.2 Reset Registers
 -------------------
 
-Every reset is synchronous and active low. A reset pin is sampled at the
-rising edges of its own clock and registered twice, in copies placed beside
-the port registers of each edge. The logic behind the pin is reset at every
-edge that follows a low sample by two edges. Every valid and ready output of
-the domain is driven from a flop that takes the first copy, so it is low
-before each of those edges, and no port accepts a transfer while the logic
-behind it is in reset. A transfer can still complete at the edge that
-follows the first low sample, because the logic is not yet in reset there.
-
-The first transfer after a reset can complete at the second edge after the
-first high sample of the pin. The testbench must offer every handshake in
-that cycle.
-
-The minimum lengths below cover the two register stages, the four-stage
-pass pipeline, the four-cycle pad alignment register and the sampling of the
-core reset by the ``axi_clk`` side.
+Every reset is synchronous and active low, and every flop is a plain scan
+flop without an asynchronous reset. Each reset pin is registered twice
+(``reset_reg``), in copies placed beside the port registers of each edge.
+The second stage (``reset``) resets the logic. Every valid and ready output
+flop takes the first stage (``reset_early``) in its next state, so it is
+low in exactly the cycles in which the logic behind it is in reset. The
+copies are listed below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 12 22 50
+   :widths: 20 16 64
 
-   * - Pin
-     - Clock
-     - Minimum low time
+   * - Copy
+     - Pin
      - Use
-   * - ``rst_n``
-     - ``clk``
-     - 8 ``clk`` cycles
-     - Core reset, alone or with the others
-   * - ``axi_rst_n``
-     - ``axi_clk``
-     - 4 ``axi_clk`` cycles
-     - Register-side reset, alone or with the others
-   * - ``node_rst_n``
-     - ``clk``
-     - 8 ``clk`` cycles
-     - Memory controller reset, only together with ``rst_n``
+   * - ``u_reset_west``
+     - ``rst_n``
+     - ``drain_ingress`` and ``drain_ready``
+   * - ``u_reset_south``
+     - ``rst_n``
+     - ``drain_buffer``, ``leaf_cam``
+   * - ``u_reset_east``
+     - ``rst_n``
+     - ``line_egress`` and ``line_valid``
+   * - ``u_reset_core``
+     - ``rst_n``
+     - Cache, update unit, hash lanes, root, ``core_regs``, and the core
+       reset as the register side sees it
+   * - ``u_reset_node``
+     - ``rst_n``
+     - ``node_port``, ``node_req_valid`` and ``node_rsp_ready``
+   * - ``u_reset_keys``
+     - ``rst_n``
+     - ``ks_req_valid`` (first stage only)
+   * - ``u_node_reset``
+     - ``node_rst_n``
+     - Outstanding-read flag only
+   * - ``u_reset`` in ``axi_regs``
+     - ``axi_rst_n``
+     - Register side, AXI ready and valid outputs, ``irq``
 
-3.3 Reset of One Domain
------------------------
-
-A reset of the core alone (``rst_n``) drops the buffered lines, the lines in
-the output stages and any request in the node and keystream output
-registers. It clears the cache valid, dirty and LRU bits, the root, the
-shadow key and region registers, the key powers, ``STARTED``, ``KEY_VALID``,
-``INTEGRITY_ERROR`` with its captured address, ``REGION_ERROR``, the hash
-lanes, the walk and the miss handler. The register side sees the core's
-registered reset and clears ``CTRL.ENABLE`` and ``KEY_STAGED``, so the tree
-never restarts under a key that was used before. The staging registers keep
-their values. The outstanding-read flag is kept (section 10.3).
-
-A reset of the register side alone (``axi_rst_n``) clears ``CTRL.ENABLE``,
-the staging registers (``KEY``, ``PROT_BASE``, ``TREE_BASE``),
-``KEY_STAGED``, ``irq`` and the state of the AXI channels. The core then
-sees ``ENABLE`` low: it stops accepting lines, finishes the buffer, writes
-back every dirty node and idles. The tree, the root, the shadows,
-``KEY_VALID`` and ``STARTED`` are kept, and setting ``ENABLE`` again resumes
-with them.
-
-A reset of the memory controller (``node_rst_n``) clears the
-outstanding-read flag. It is only asserted together with ``rst_n``, and it
-may stay high across any reset of ``rst_n`` or ``axi_rst_n``.
+The logic is therefore in reset in the cycles in which the pin was sampled
+low, shifted by two cycles, and a handshake in the first cycle after the pin
+falls is still served. The cycle-exact rule at the ports, and the minimum
+reset lengths, are given in "Todi-ITDB Ports and Registers", section 7.
 
 4. Modes
 ========
@@ -151,10 +141,13 @@ clocks run at 10 ns (100 MHz). The tester drives ``axi_clk`` in phase with
 ``axi_clk`` as a clock of its own port.
 
 Scan is full. Every flop is a scan flop, in 16 chains stitched after global
-placement, and no chain mixes the two clock domains. ``scan_en`` drives the
-test enable of every clock gate and forces the chip enable of every macro
-low. ``scan_in`` is not read by the RTL and ``scan_out`` is tied low until
-the chains are stitched.
+placement, and no chain mixes the two clock domains. Chains 0 to 14 hold
+the ``clk`` flops (987 each, 984 in chain 14) and chain 15 the 204
+``axi_clk`` flops. Each stage shifts from QN into the next scan input, so
+chains 0 to 13 invert. ``scan_en`` drives the test enable of every clock
+gate and forces the chip enable of every macro low. ``scan_in`` is not read
+by the RTL and ``scan_out`` is tied low there, and the chains are connected
+by the scan stage of the flow.
 
 5. Tree and Addressing
 ======================
@@ -274,6 +267,10 @@ level-5 nodes always fit in their eight ways.
      - 60 to 63
      - 60 + I_5[1:0]
 
+A line is marked dirty by its S5 counter write and by its MAC write, and
+made clean by an install and by the S5 of a sweep probe. An install or an S5
+write makes its way the most recently used.
+
 7. Pass Pipeline
 ================
 
@@ -290,31 +287,42 @@ fixed pipeline. The stages are listed below.
      - Arbitration, chip enable and set address to all six macros
    * - S3
      - Both ways (2 x 512 data bits, 2 x 28 tag bits) registered at the macro
-       outputs
+       outputs, ``group_take`` for a leaf pass
    * - S4
      - Tag compare, way select, and the increments computed for both ways
        beside the compare: +1 on every slot of the group for a leaf pass,
        +1 on the child slot for an ancestor pass
    * - S5
-     - Counter write of the merged node to the hit way (dirty set, way made
-       most recent), snapshot into a hash lane, versions to the buffer for a
-       leaf pass, keystream request for the child for an ancestor pass
+     - Counter write of the merged node to the hit way, snapshot into a hash
+       lane, versions to the buffer for a leaf pass, source of the
+       keystream request for the child for an ancestor pass
 
 A pass is a walk pass (level k with its increment) or a probe (read only,
-used by the miss handler and the flush sweep). The macros serve at most one
+used by the miss handler and the flush sweep). A walk pass that misses makes
+no write, no snapshot and no versions. The macros serve at most one
 operation per cycle, granted in this order:
 
-1. the S5 counter write, which always wins because its read took a slot
-   three cycles earlier,
+1. the S5 counter write (low and high of the hit way), which always wins
+   because its read took a slot three cycles earlier,
 2. an install write of the miss handler (tag, low and high of one way),
-3. a MAC write (high half of one way), from lane 0, lane 1, then the parked
-   register,
-4. the read of a new pass.
+3. the read of a pass,
+4. a MAC write (high half of one way).
 
-A walk pass or probe whose node address equals the node of an outstanding
-MAC write waits until that write is done. A MAC write carries the whole high
+MAC writes therefore take the cycles that carry neither a read nor an S5
+write. With two lanes and passes four cycles apart, two cycles of every four
+are free, and a lane needs one MAC write every eight cycles.
+
+A walk pass whose node address equals the node of a pending MAC write waits
+until that write is done. Probes are not held, because the miss handler and
+the sweep start only when both lanes are empty, and the parked node is never
+probed. A MAC write carries the whole high
 half of its snapshot, counters 4 to 7 included, so without this hold it
-would roll back a counter that a later pass had already incremented.
+would roll back a counter that a later pass had already incremented. The
+hold compares the low 19 address bits with five entries: the snapshot and
+the write-back node of each lane, and the parked node. With one walk in
+flight and the pass spacing of section 8.1, a MAC write is made before the
+next pass on its node can issue, so the hold is a safeguard that normal
+traffic does not reach.
 
 8. Walks and Hash Lanes
 =======================
@@ -330,39 +338,111 @@ the pass slots from its leaf pass to its level-5 pass, also while the miss
 handler serves it.
 
 The passes of a walk, and the leaf pass of the next walk, issue at least
-P = 8 / ``NUM_MULTIPLIERS`` cycles apart. A pass also issues only when the
-lane that will take its snapshot is ready at its S5: the lane's snapshot
-register must be free by then, and the lane's latest result must have its
-pad requested (by an earlier pass or by this one), be parked, or be gone.
-Walk passes that hit take the lanes in turn. A pass that misses, a probe and
-a fill check leave the turn where it is.
+P = 8 / ``NUM_MULTIPLIERS`` cycles apart. Walk passes take the lanes in
+turn, one lane per pass granted. Fill checks use lane 0.
 
-8.2 Hash Lanes
+8.2 Lane Rule
+-------------
+
+A walk pass may issue on its lane when, at its S5, the lane's snapshot
+register will be free and the lane's previous result will have had its pad
+requested (or will have been parked). That result's MAC write must land
+before the last block of the new snapshot enters the multiplier, because the
+write-back register reloads then. The first condition is checked at issue:
+the lane must have fed at least four of its eight blocks. The second follows
+from the pass spacing and is not checked in logic. The MAC write of a result
+is made by S5+15 of its pass, with one lane or two, and the write-back
+register reloads at S5+16 at the earliest.
+
+8.3 Hash Lanes
 --------------
 
 A lane takes a 512-bit snapshot at S5 and feeds it to its multiplier one
-64-bit block per cycle for eight cycles. When the last block enters, the
-high half moves to the lane's write-back register and the snapshot register
-is free. The hash H is ready three cycles later. The pad may arrive before
-or after H, and the lane keeps whichever comes first. With both, the lane
-requests a MAC write of the held high half with the MAC in bits [503:448].
+64-bit block per cycle for eight cycles, from operand registers in front of
+``gf64_mul``. When the last block enters, the high half moves to the lane's
+write-back register and the snapshot register is free. The hash H is ready
+at S5+13.
 
-8.3 Keystream Requests
+A lane has two pad registers, one for the node in the snapshot and one for
+the node in the write-back register. A pad goes to the older of the two
+nodes that still lacks one, so the lane does not depend on the spacing of
+pads. The lane forms MAC = (H xor pad)[55:0] as soon as both are present
+and requests a MAC write of the held high half with the MAC in bits
+[503:448] and zeros in [511:504]. When several MAC writes wait, the parked
+register goes first, then lane 0, then lane 1.
+
+8.4 Keystream Requests
 ----------------------
 
 At most one request leaves per cycle, and ``ks_pad`` in cycle c+4 carries
-the pad of the request in cycle c. Requests come from three sources:
+the pad of the request in cycle c. A shift register of destinations
+(lane 0, lane 1 or the parked register) steers each pad to its result. The
+requests come from three sources, as the table shows.
 
-* the pass at level k+1 (k = 0 to 4), at its S5, for the node of level k with
-  the new counter of its slot,
-* the level-5 pass, in the cycle after its S5, for the level-5 node with the
-  new root counter,
-* a fill check, for the filled node with its parent counter as stored.
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
 
-A four-deep register of destinations (lane or parked register) aligns each
-pad with its request.
+   * - Source
+     - Request on the port
+     - Address and counter
+   * - Pass at level k+1 (k = 0 to 4) that hits
+     - S5+1 of that pass
+     - Level-k node, new counter of slot I_k[2:0]
+   * - Level-5 pass that hits
+     - S5+4 of that pass
+     - Level-5 node, new root counter I_5
+   * - Fill check
+     - Cycle after the check starts
+     - Filled node, parent counter as stored
 
-8.4 Parking
+The request registers are loaded from the S5 register, which keeps the
+counter select and the wire to the north edge out of the S4 merge. The
+level-5 request waits four cycles so that its pad arrives at least eight
+cycles after the previous pad of its lane. Leaf passes make no request, so
+the level-5 request never meets another one, and fill checks start only
+while no walk pass is in flight.
+
+8.5 Walk Timing
+---------------
+
+The table gives the events of a walk of hitting nodes with two lanes, with
+cycle 0 the acceptance of its line on an idle block.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Cycle
+     - Event
+   * - 2
+     - Leaf pass S2 (read granted)
+   * - 3
+     - S3, ``group_take``, group id and mask sampled
+   * - 5
+     - Leaf S5: counter write, versions, snapshot into lane 0
+   * - 6 to 13
+     - Leaf blocks b0 to b7 enter lane 0, high half to the write-back
+       register in cycle 13
+   * - 9, 10
+     - Level-1 S5, keystream request for the leaf
+   * - 15
+     - Leaf pad loaded into lane 0
+   * - 18
+     - Leaf H ready (S5+13), MAC write requested
+   * - 19
+     - Leaf MAC write (the level-4 read holds cycle 18)
+   * - 25
+     - Level-5 S5, root counter incremented
+   * - 26
+     - Next walk's leaf read, keystream request for the level-4 node
+   * - 29
+     - Keystream request for the level-5 node (S5+4)
+
+Pass k of the walk reads in cycle 2+4k and writes in cycle 5+4k. A walk
+takes 24 cycles with two lanes and 48 with one.
+
+8.6 Parking
 -----------
 
 When a walk stops on a miss at level k >= 1, the result of level k-1 waits
@@ -374,32 +454,35 @@ free again, so a fill check always finds a lane.
 9. Miss Handler
 ===============
 
-A miss in a walk pass is seen at S4. The pass makes no write, no snapshot
-and no versions, and the walk stops at that level k. The passes below k
-stand with their counter writes. One handler serves the stopped walk:
+A miss in a walk pass is seen at S5. The passes below level k stand with
+their counter writes, and the walk stops at k. One handler serves the
+stopped walk:
 
-1. It waits until no lane holds a MAC result (the parked result aside). No
-   node with an outstanding MAC write can then be evicted, because the parked
-   node is at level k-1 and the handler only installs levels k and above,
-   which use other sets.
+1. It waits until both lanes are empty (the parked result aside). No node
+   with a pending MAC write can then be evicted, because the parked node is
+   at level k-1 and the handler only installs levels k and above, which use
+   other sets.
 2. It probes upward from level k+1 until a level j hits, or takes the root
    (j = 6). The parent counter c of the level j-1 node comes from the hit
    node or from the root.
 3. For i = j-1 down to k: if c is zero the node is all zero, with no read and
    no check. Otherwise it reads node i, holds the response in the fill
-   buffer, requests the pad for (node address, c), hashes the fill buffer in
-   lane 0 and compares. It then probes the set of node i, takes an invalid
-   way or else the LRU way, writes the victim back if it is valid and dirty,
-   and installs node i clean. The counter of node i-1 in node i becomes c.
-4. The walk resumes at level k, and its pass now hits.
+   buffer, hashes it in lane 0 and requests the pad for (node address, c) in
+   the same cycle. The check result comes 14 cycles after the snapshot. The
+   handler then probes the set of node i, takes an invalid way or else the
+   LRU way, writes the victim back from the probe's S5 data if it is valid
+   and dirty, and installs node i clean in one cycle. The counter of node
+   i-1 in node i becomes c.
+4. The walk resumes at level k with the install grant, and its pass now
+   hits. A resumed leaf pass keeps the group id and mask sampled at its first
+   S3 and does not raise ``group_take`` again.
 
 A node is therefore never read while present, never read twice and never
 installed twice. At most one node read is outstanding, because the handler
 waits for each response.
 
 A fill check passes when ``node[503:448]`` equals ``(H xor pad)[55:0]`` and
-``node[511:504]`` is zero. A failed check sets ``INTEGRITY_ERROR``, captures
-the node address and stops every port until a core reset.
+``node[511:504]`` is zero. A failed check is handled as in section 14.
 
 10. Node Port
 =============
@@ -422,28 +505,134 @@ that follows a write-back of the same node returns the written data.
 ---------------------
 
 A flag is set when a read is accepted and cleared when a response is
-accepted. Only ``node_rst_n`` resets it, because the memory controller
-answers reads that were outstanding across a core reset. While the flag is
-set no read issues. ``node_rsp_ready`` is high whenever the flag is set and
-the core is out of reset and not stopped. A response that arrives while no
-read of the current handler waits belongs to a read from before a core
-reset, and it is accepted and dropped.
+accepted. It follows every handshake in every cycle, and only ``node_rst_n``
+resets it, because the memory controller answers reads that were
+outstanding across a core reset. While it is set no read issues.
+``node_rsp_ready`` is high whenever the flag is set, the core logic is out
+of reset and no integrity error is set. A second flag, cleared by the core
+reset, marks whether the current handler waits for the response. A response
+that arrives without it belongs to a read from before a core reset, and it
+is accepted and dropped.
 
-11. Flush
+11. Drain Buffer and Output
+===========================
+
+11.1 Acceptance
+---------------
+
+A line is accepted in cycle 0 and held in the input register with its region
+flag. In cycle 1 its data is written to the two line macros at the tail
+entry (macro address ``{1'b0, entry}``), the entry is allocated, and the
+leaf CAM compares its leaf with every entry. ``drain_ready`` is a flop whose
+rule is given in "Todi-ITDB Ports and Registers", section 3. At most 31
+lines are held, the input register included.
+
+11.2 Groups
+-----------
+
+A line in the region joins the youngest open group of its leaf when its slot
+is free there, and otherwise opens a new group. Lines outside the region
+form no group and are marked versioned at allocation. Groups queue in
+opening order. A group closes in the cycle in which ``group_take`` is high,
+which is S3 of its leaf pass, and the group's mask is sampled in that cycle.
+A line whose CAM compare falls in an earlier cycle joins it, and a line
+whose compare falls in that cycle or later opens a new group. On an idle
+block, a second line of the same leaf accepted in cycle 1 joins the first
+line's group, and one accepted in cycle 2 opens a new group.
+
+11.3 Versions
+-------------
+
+The member set of a group is latched when the group is taken, as a 32-bit
+entry mask of the valid, unversioned entries in the region that belong to
+the group, leaving out entries whose versions are still being written from
+the previous group. Versions are written only from that set, never by a
+later search for the group id, because an entry and with it a group id can
+be reused while versions are still being written.
+
+At the leaf S5 the eight new counters are captured in a hold register. The
+members are written two per cycle in cycles S5+1 to S5+4, the group's first
+line first. The first line can be read out at S5 (section 11.4), and its
+version is forwarded from the write lane when it is fetched at S5+1. The
+next leaf S5 comes at least four cycles later, because passes are at least
+P cycles apart.
+
+11.4 Output
+-----------
+
+The drain buffer is a circular FIFO and the output takes only its head, so
+every line, inside or outside the region, leaves in acceptance order. The
+head is read when it is versioned, or in the S5 cycle that versions its
+group, because the group id is the entry of its first line (bypass). The
+output has three stages: E0 reads the line macros, E1 registers the data
+with the address and version, and E2 is the line out register, which holds
+while ``line_ready`` is low. A read is issued only when E1 is sure to be free
+when the data arrives, so the output carries at most one line every two
+cycles.
+
+A drain write and an output read that meet at the line macros take turns.
+The write wins the first cycle, and the read wins the next, while the input
+register holds its line and ``drain_ready`` is low. A hitting line is
+therefore delayed by at most one cycle by drain writes.
+
+12. Flush
 =========
 
-When the core sees ``ENABLE`` low, the drain port stops accepting. Once the
-buffer and the input register are empty, no walk is active, no MAC write is
-outstanding and the node port request register is free, the sweep probes
-one dirty line, loads its write-back at S5 and clears its dirty bit. These
-conditions are checked before each probe issues. A walk pass that issues
-right behind a sweep probe makes its S5 write after the sweep's S5, so the
-line ends dirty with the new counters and the memory receives the older copy
-first. ``STATUS.IDLE`` reads 1 when no line is buffered, no walk, fill, MAC
-write or write-back is pending, no line is dirty and the node port is idle.
-With ``ENABLE`` set again, acceptance resumes and the cache stays valid.
+When the core sees ``ENABLE`` low, the drain port stops accepting, and the
+lines already buffered are walked and leave as usual. The sweep begins once
+the buffer and the input register are empty, no walk or pass is in flight,
+both lanes and the parked register are empty, and a line is dirty. Once begun, it runs until no line
+is dirty. It steps a pointer over the 128 dirty bits, probes each dirty
+line, writes it back from the probe's S5 data and clears its dirty bit at
+that S5. Walks do not issue while the sweep runs. If ``ENABLE`` is set again
+during the sweep, ``drain_ready`` rises and lines are accepted and grouped,
+but their walks start after the sweep ends.
 
-12. MAC Engine and Hash
+``STATUS.IDLE`` reads 1 when no line is buffered, no pass, walk, fill, MAC
+write, pad or write-back is pending, no sweep is running, no line is dirty
+and the node port is idle. With ``ENABLE`` set and dirty lines in the cache
+it therefore reads 0. After the sweep the cache stays valid and clean, and
+setting ``ENABLE`` again resumes with it.
+
+13. Reset of One Domain
+=======================
+
+A reset of the core alone (``rst_n``) drops the buffered lines, the lines in
+the output stages and any request in the node and keystream output
+registers. It clears the cache valid, dirty and LRU bits, the root, the
+shadow key and region registers, the key powers, ``STARTED``, ``KEY_VALID``,
+``INTEGRITY_ERROR`` with its captured address, ``REGION_ERROR``, the hash
+lanes, the walk and the miss handler. The outstanding-read flag is kept
+(section 10.3). While the register side sees the core in reset, it holds
+``CTRL.ENABLE`` and ``KEY_STAGED`` at 0 and refuses writes of ``CTRL``,
+``KEY_LO`` and ``KEY_HI``. A new key must therefore be written after the
+reset before ``ENABLE`` is accepted, so the tree never restarts under a key
+that was used before. The staging registers keep their values.
+
+A reset of the register side alone (``axi_rst_n``) clears ``CTRL.ENABLE``,
+the staging registers (``KEY``, ``PROT_BASE``, ``TREE_BASE``),
+``KEY_STAGED``, ``irq`` and the state of the AXI channels. The core then
+sees ``ENABLE`` low and flushes as in section 12. The tree, the root, the
+shadows, ``KEY_VALID`` and ``STARTED`` are kept, and setting ``ENABLE``
+again resumes with them.
+
+A reset of the memory controller (``node_rst_n``) clears the
+outstanding-read flag. It is only asserted together with ``rst_n``, and it
+may stay high across any reset of ``rst_n`` or ``axi_rst_n``.
+
+14. Integrity Errors
+====================
+
+A failed fill check sets ``INTEGRITY_ERROR``, captures the node address of
+the first failure and raises ``irq``. The update unit halts in the cycle of
+its own failure, and the error stops new transfers on every port until a
+core reset. ``drain_ready``, ``node_rsp_ready`` and ``ks_req_valid`` fall,
+no new line is loaded into the line out register, and no new node request
+is made. A ``line_valid`` or ``node_req_valid`` that is already asserted
+stays asserted, with its data, until its handshake completes. A core reset
+withdraws every valid, whether or not an error is set.
+
+15. MAC Engine and Hash
 =======================
 
 The hash is a polynomial over GF(2^64) with the field polynomial
@@ -453,78 +642,70 @@ x^64 + x^4 + x^3 + x + 1, where bit i is the coefficient of x^i:
 
 The blocks b0 to b6 are node[447:0] in 64-bit pieces and b7 is
 ``{30'b0, node block address}``. The key K is ``{KEY_HI, KEY_LO}``. Its powers
-K to K^8 are computed when the key is taken and held in flops, so no product
-feeds back into the multiplier. Lines are not accepted until the powers are
-ready (``STATUS.READY``).
+K to K^8 are computed in lane 0, one product at a time, when the key is
+taken, and held in flops, so no product feeds back into the multiplier. They
+are ready 36 cycles after the key is loaded, and lines are not accepted
+before (``STATUS.READY``).
 
 The pad is the keystream engine's answer to (node address, parent counter),
 the MAC is ``(H xor pad)[55:0]``, and the block does not know the keystream
 function.
 
-Each ``gf64_mul`` forms the 64 x 64 carry-less product as a partial-product
-array and XOR tree over two register stages, then reduces it, with a
-latency of three cycles. Unrolling several steps of a bit-serial binary-field
-multiply into one cycle is described in "A Custom Instruction Approach for
-Hardware and Software Implementations of Finite Field Arithmetic over F2^163
-using Gaussian Normal Bases", section 4.4. Its normal basis and processor
-interface do not apply here.
+Each ``gf64_mul`` forms the 64 x 64 carry-less product as eight partial
+products of eight multiplier bits each, registered, then summed into the
+127-bit product and registered, then reduced in one step, with a latency of
+three cycles and no reset or enable. Unrolling several steps of a bit-serial
+binary-field multiply into one cycle is described in "A Custom Instruction
+Approach for Hardware and Software Implementations of Finite Field
+Arithmetic over F2^163 using Gaussian Normal Bases", section 4.4. Its normal
+basis and processor interface do not apply here.
 
-13. Output Order
-================
-
-The drain buffer is a circular FIFO and the output takes only its head, so
-every line, inside or outside the region, leaves in acceptance order. A line
-in the region joins the youngest open group of its leaf when its slot is
-free there, and otherwise opens a new group. A group stays open until its
-leaf pass takes it (``group_take``, S3). Two lines with one address are
-therefore in different groups and get consecutive versions in acceptance
-order. The head leaves once it is versioned, or in the S5 cycle that
-versions its group. A line that waits on a miss holds every younger line.
-
-14. Throughput and Latency
+16. Throughput and Latency
 ==========================
 
-14.1 Throughput
+16.1 Throughput
 ---------------
 
-The figures below assume that nodes hit. A walk is six passes P cycles
-apart, so it takes 6 x P cycles. With two lanes P = 4 and a walk takes 24
-cycles. With one lane P = 8 and a walk takes 48 cycles. A run of four lines
-under one leaf forms one group and one walk.
+With nodes hitting, a walk is six passes P cycles apart, so it takes 24
+cycles with two lanes and 48 with one. A run of four lines under one leaf
+forms one group and one walk. A walk needs 18 macro cycles (six reads, six
+S5 writes and six MAC writes). With two lanes the reads fall on cycles
+0 mod 4 and the S5 writes on 3 mod 4, and the MAC writes take the two free
+cycles of each period, so they never delay a read.
+
+The figures measured by the testbench on the RTL are given in the table,
+with the targets.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 20 20 20
+   :widths: 34 14 14 14 24
 
-   * - Case
+   * - Figure
      - Two lanes
      - One lane
      - Target (two lanes)
-   * - Shared, runs of four (cycles per line)
-     - 6
-     - 12
+     - Run
+   * - ``shared_line_interval`` (cycles per line, runs of four)
+     - 5.97
+     - 11.81
      - 8
-   * - Unshared (cycles per line)
+     - ``+test=workload``
+   * - ``unshared_line_interval`` (cycles per line)
+     - 24.00
+     - 48.00
      - 24
-     - 48
-     - 24
+     - ``+test=unshared``
+   * - ``hit_latency`` (cycles)
+     - 8
+     - 8
+     - 8
+     - ``+test=workload``
 
-A walk needs 18 macro cycles (six reads, six S5 writes and six MAC writes),
-which is 75% of the 24 cycles of a two-lane walk. With two lanes the reads
-fall on cycles 0 mod 4 and the S5 writes on 3 mod 4. The MAC write of level
-k is made 14 cycles after its read issued, on a cycle 2 mod 4, with its pad
-(requested at the S5 of level k+1) already in the lane, so it never delays a
-read. The next walk reaches the same level 24 cycles after the read, so the
-hold of section 7 never stalls a steady run of hitting walks.
+The one-lane figures come from ``tests/run_one_lane.sh``, which builds the
+same testbench with ``NUM_MULTIPLIERS`` = 1. One lane meets half the
+two-lane rate.
 
-With one lane the MAC write of level k becomes ready in the cycle in which
-the pass two levels higher would issue, under the latencies of sections 8.2
-and 8.3. Because MAC writes go ahead of reads, that pass slips by one cycle,
-and a one-lane walk can take about 54 cycles rather than 48 (an estimate
-until the one-lane simulation measures it). The sign-off figures are for two
-lanes.
-
-14.2 Latency
+16.2 Latency
 ------------
 
 A line whose leaf hits, on an idle block, is accepted in cycle 0, written to
@@ -532,60 +713,141 @@ the line macros and grouped in cycle 1, and its leaf pass is in S2 in cycle
 2 and in S5 in cycle 5. The head bypass lets the line macros be read in
 cycle 5 (E0). The data is registered in cycle 6 (E1), the output register is
 loaded at the end of cycle 7, and the line handshake can complete in cycle
-8. The hit latency is therefore 8 cycles.
+8. The hit latency is therefore 8 cycles. A drain write that meets the
+output read adds one cycle (section 11.4), so a hitting line followed by a
+line in every cycle leaves in cycle 9. A walk ahead in the group queue, a
+miss, a running sweep and back-pressure on the line port add further delay.
 
-15. Floorplan and Clocking
-==========================
+17. Size and Floorplan
+======================
 
-15.1 Outline
+17.1 Size
+---------
+
+The first synthesis of the full RTL (Yosys with the approved cells, flow
+stage ``make synth``) and its placement are run ``place_first`` in the run
+table of the repository. Run ``place_second`` repeats them on the present
+RTL, which differs only in the reset of one register. The table compares the
+plan's estimate with both runs, at SS with ideal clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Plan estimate
+     - ``place_first``
+     - ``place_second``
+   * - Standard cells after synthesis
+     - about 47,700
+     - 79,074
+     - 78,950
+   * - Of these, buffers from mapping (removed at the floorplan)
+     -
+     - 11,352
+     - 11,294
+   * - Flops (``DFFHQNx1``, LVT)
+     - 13,200
+     - 15,006
+     - 15,006
+   * - Clock gates (``ICGx1``)
+     -
+     - 78
+     - 78
+   * - Standard-cell area after synthesis (um2)
+     - 7,500
+     - 10,477
+     - 10,461
+   * - The same without the mapping buffers (um2)
+     -
+     - 9,906
+     - 9,894
+   * - Macro area (um2)
+     - 9,510
+     - 9,512
+     - 9,512
+   * - Placed instances, 5,935 taps included, before clock tree and hold
+       buffers
+     - about 50,000
+     - 81,610
+     - 81,459
+   * - Placed standard-cell area (um2)
+     -
+     - 11,924.6
+     - 11,908.7
+   * - SLVT cells after placement
+     - at most 28%
+     - 18 (0.0%)
+     - 20 (0.0%)
+
+The standard-cell count is far above the plan's estimate of about 50,000
+placed instances. Two hash lanes are kept nevertheless, because the
+throughput targets are set for two lanes and one lane gives half the rate
+(section 16.1). Clock-tree, hold and routing buffers will add to the placed
+count, which is not final.
+
+17.2 Outline
 ------------
 
-The estimate of the plan is about 7,500 um2 of standard cells and 9,512 um2
-of macros (six 64x256 at 33.25 x 46.80 um and two 64x28 at 14.63 x 6.00 um).
-At the starting utilization of 48% the core is about 35,500 um2, which in the
-1:2 outline is about 135 um wide and 270 um tall (estimate). The floorplan
-script computes the outline from the synthesized area, which replaces these
-figures.
+The floorplan sizes the core from the synthesized cell area without the
+mapping buffers and the macro area, at the 48% starting utilization and a
+1:2 outline. For ``place_second``:
 
-15.2 Bands
+* core area (9,894 + 9,512) / 0.48 = 40,429 um2,
+* width sqrt(40,429 / 2) = 142.18 um, snapped down to the 0.432 um grid
+  shared by sites, rows and M4 tracks, gives 142.128 um,
+* height 2 x 142.128 = 284.256 um, snapped down to the 2.16 um row grid,
+  gives 282.960 um.
+
+The die adds 2.16 um on each side and is 146.448 um wide and 287.280 um
+tall. With the tap cells the utilization at the floorplan is 48.7%. The
+cell area of ``place_first`` gives the same outline. The plan's estimate was
+135 um by 270 um.
+
+17.3 Bands
 ----------
 
 The core is cut into three bands along its height, following the data flow
 from the drain port through the cache to the hash lanes and the node port.
-The heights keep the proportions of the estimate, with the middle band at
-least two data macros and their halos tall.
+The band heights take the shares 80, 105 and 85 of the core height, each
+snapped down to 2.16 um, with the north band taking the rest. The middle band
+must hold two data macros and four halos (2 x 46.80 + 4 x 2.16 = 102.24 um).
+The resulting bands are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 14 14 72
 
    * - Band
-     - Height (estimate)
+     - Height
      - Contents
    * - South
-     - 80 um
-     - Line macros, entries, CAM, ingress and egress registers, register
-       block and clock entry at the bottom
+     - 82.08 um
+     - Line macros under the middle band, entries, CAM, ingress and egress
+       registers, register block, clock and reset entry at the bottom
    * - Middle
-     - 105 um
-     - Four cache data macros in two columns with the tag macros and the S3
-       to S5 logic in the channel between them
+     - 108.00 um
+     - Four cache data macros in two columns, with the tag macros and the
+       S3 to S5 logic in the channel between them
    * - North
-     - 85 um
-     - Hash lanes, key powers, snapshots, pads, walk control, root, node port
-       and fill buffer
+     - 92.88 um
+     - Logic only: hash lanes, key powers, snapshots, pads, walk control,
+       root, node port and fill buffer
 
 The 512-bit node loop (macro output, way select, increment, write port)
 closes inside the middle channel, and the snapshots sit at the channel's
 north end beside the lanes.
 
-15.3 Pins
+17.4 Pins
 ---------
 
 The pin edges follow the requirements. The node port is placed on the east
 edge of the north band, because the way-1 column blocks M1 to M4 over the
 east side of the middle band. Fill and eviction data then enter the channel
-from its open north end.
+from its open north end. West and east pins are on M4 and M6, north and
+south pins on M5 and M7, in bus order along the edge, and ``clk`` and
+``axi_clk`` sit at the middle of the south edge. The pin counts are given
+below.
 
 .. list-table::
    :header-rows: 1
@@ -607,16 +869,18 @@ from its open north end.
      - 150
      - Clocks, resets, AXI4-Lite, ``irq``, scan
 
-15.4 Macros
+17.5 Macros
 -----------
 
 The macro pins lie on the west edge in R0 orientation. Every macro faces its
-pins to the logic that uses it, as the table shows, and keeps clear of the
-die edges so that edge pins and taps fit. Each macro has a 2.16 um halo.
+pins to the logic that uses it, as the table shows. The macros stand 10.8 um
+from the west and east core edges, which leaves room for the port registers
+and taps, and each has a 2.16 um keep-out cut out of the rows. Row pieces
+shorter than 5.4 um are dropped.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 36 16
+   :widths: 30 46 16
 
    * - Macros
      - Place
@@ -634,40 +898,77 @@ die edges so that edge pins and taps fit. Each macro has a 2.16 um halo.
      - Channel centre, back to back
      - R0, MY
 
-15.5 Power Grid
+17.6 Power Grid
 ---------------
 
-The cell rails are on M1 and M2, with straps on M8 (horizontal) and M9
-(vertical). The rails and the macros' M4 supply stripes reach the straps
-through via stacks, and M3 to M7 carry only signals. The M9 straps are the
-block's supply pins. Static IR drop is held within 3% per rail with 3.5 mW
-per active 64x256 and 0.8 mW per 64x28. The review estimate of the static
-drop is under 7 mV.
+The cell rails are on M1 and M2. Each net has a 1.0 um vertical M9 strap
+every 5.4 um, and the M9 straps are the block's supply pins. The horizontal
+M8 straps are 0.36 um wide, 10.8 um apart, and each lies on a rail of its
+own net, which it joins directly. The other rails and the macros' M4 supply
+stripes reach M9 through via stacks of at most two cut columns. M3 to M7
+carry only signals, and signal routing is set to M2 to M7. Static IR drop
+must stay within 3% per rail with 3.5 mW per active 64x256 and 0.8 mW per
+64x28. It has not been computed yet.
 
-15.6 Clocks
------------
+17.7 Timing and Clocks
+----------------------
 
+The placed design (run ``place_second``) meets setup at the slow corner with
+ideal clocks, 40 ps of setup uncertainty and 5% derate (10% on the macros).
+The worst slack of each class of path is given below. The macro figures rest
+on the abstract timing model of the SRAM macros and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Class
+     - Slack (ps)
+     - Worst endpoint
+   * - ``clk`` register to register
+     - +105.2
+     - ``group_leaf`` register, from the group queue head in ``leaf_cam``
+   * - ``axi_clk`` register to register
+     - +552.9
+     - ``key_staged``
+   * - Inputs
+     - +297.9
+     - ``region_error_set``
+   * - Outputs
+     - +291.1
+     - ``scan_out[12]``
+   * - Macro reads
+     - +901.1
+     - ``u_line_egress`` staging register
+   * - Macro writes
+     - +211.8
+     - ``u_data_low1`` address pin
+   * - Clock-gate enables
+     - +311.1
+     - ``u_line_egress`` output clock gate
+
+The clock tree has not been built yet, so the following is still the plan.
 Each clock enters at the south edge, runs a trunk to the die centre and is
 balanced from there. The two trees are matched at the fast corner, and the
-roughly 150 register bits that cross between them are budgeted for hold
-buffers. The macro clock pins sit on a branch that arrives about 60 ps
-(about 35 ps at FF) before the registers that feed them, which meets the
-50 ps macro input hold without buffers. It costs the same amount of setup
-on the macro inputs, which are short paths from registers beside the pins,
-and adds it to the macro reads (estimates until clock tree synthesis).
+register bits that cross between them are budgeted for hold buffers. The
+macro clock pins sit on a branch that arrives about 60 ps (about 35 ps at
+FF) before the registers that feed them, which meets the 50 ps macro input
+hold without buffers. It costs the same amount of setup on the macro inputs,
+which are short paths from registers beside the pins, and adds it to the
+macro reads (estimates until the clock tree is built).
 
-16. Model Checking
+18. Model Checking
 ==================
 
-16.1 Models
+18.1 Models
 -----------
 
 Two Murphi models of the counter-tree protocol are checked with Rumur
 (``make model``, verifier C built with ``-O2 -mcx16``, four threads). Idle
 fields are undefined so that equal states compare equal, and reading an
-undefined field is itself an error. The table gives the runs of the current
-models. Run times include the liveness proof and exclude compilation, and
-the whole of ``make model`` takes about 5 minutes.
+undefined field is itself an error. The table gives the latest run of
+``make model`` on the current models. Run times include the liveness proof
+and exclude compilation.
 
 .. list-table::
    :header-rows: 1
@@ -682,19 +983,24 @@ the whole of ``make model`` takes about 5 minutes.
      - Three nodes in one set of two ways, parent counters in flops, a
        two-entry memory controller queue, two resets
      - 91,008
-     - 1 s
+     - under 1 s
      - No error
    * - ``pass_pipeline``, one lane
      - Three leaves in one set of two ways, two parents in one set of one
        way, root, counters 0 to 2
      - 2,230,823
-     - 39 s
+     - 41 s
      - No error
    * - ``pass_pipeline``, two lanes
      - As above
      - 6,556,554
-     - 191 to 199 s
+     - 206 s
      - No error
+
+``make model-broken`` builds two altered copies, one whose core reset clears
+the outstanding-read flag and one without the hold of section 7, and passes
+only if both are rejected. Both were rejected, the first by the invariant
+that the flag tracks the memory controller and the second by MAC freshness.
 
 The message model plays the read requests, write-backs, in-order responses,
 the memory controller's own reset and core resets against the line states
@@ -714,13 +1020,18 @@ over its current counters with its parent's current counter once no MAC
 write is owed, that no hash result, pad or parked result is lost, that the
 macros and the keystream port see at most one operation per cycle, that no
 MAC write lands on another node or on a clean line, and that every walk
-finishes with all MAC writes done (liveness, and deadlock). Cover statements
-show that parking, node reads, fill checks, dirty evictions, the handler's
-wait for the lanes, the hold, the sweep and both orders of pad and hash are
-reached.
+finishes with all MAC writes done (liveness, and deadlock).
 
-16.2 What the Models Leave Out
+18.2 What the Models Leave Out
 ------------------------------
+
+The pipeline model follows the pass schedule that preceded the present one.
+It grants MAC writes ahead of reads, requests the top-level pad in the cycle
+after its S5, checks the sweep's start conditions before each probe rather
+than running the sweep to its end, and does not set the dirty bit on a MAC
+write. The schedule of sections 7, 8.4 and 12 is therefore not model-checked.
+A copy with reads ahead of MAC writes was also explored at this size without
+error, but it is not part of ``make model``.
 
 The message model keeps a single parent in flops, so parent evictions are
 covered only by the pipeline model, and it reduces node data to one bit
@@ -732,16 +1043,16 @@ answers after any delay. The drain buffer, the CAM, the output and the key
 load are not modelled. Counters cycle through 1 and 2 after their first
 write.
 
-16.3 Decisions Taken From the Models
+18.3 Decisions Taken From the Models
 ------------------------------------
 
 The models made the specification decide the following:
 
-* The hold on a pass whose node has an outstanding MAC write is required
-  with two lanes. Without it the pipeline model finds a MAC made over a
-  rolled-back counter after two walks on one leaf.
-* The miss handler must wait until the lanes hold no MAC result. Without the
-  wait the pipeline model finds a stale MAC with two lanes.
+* The hold on a pass whose node has a pending MAC write is required with two
+  lanes under the earlier schedule. Without it the pipeline model finds a MAC
+  made over a rolled-back counter after two walks on one leaf.
+* The miss handler must wait until the lanes are empty. Without the wait the
+  pipeline model finds a stale MAC with two lanes.
 * The outstanding-read flag survives a core reset and is cleared only by
   ``node_rst_n``. When a core reset clears it, the message model finds a
   response that no read expects.
@@ -750,8 +1061,5 @@ The models made the specification decide the following:
   therefore asserted only together with ``rst_n``.
 * The lane rule counts a pad requested by any earlier pass, not only by the
   pass that issues. The narrower reading would stop the two-lane cadence.
-* Walk passes that hit take the lanes in turn, and fill checks use lane 0,
-  which is always free when the handler reaches a check.
-* The sweep's conditions are checked before each probe, and its dirty bit is
-  cleared at the probe's S5. A MAC write never finds a clean line, so it does
-  not set the dirty bit.
+* Pads can arrive before or after the hash with one lane or two, so a lane
+  keeps whichever comes first.
