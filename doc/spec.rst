@@ -968,7 +968,8 @@ Two Murphi models of the counter-tree protocol are checked with Rumur
 fields are undefined so that equal states compare equal, and reading an
 undefined field is itself an error. The table gives the latest run of
 ``make model`` on the current models. Run times include the liveness proof
-and exclude compilation.
+and exclude compilation. The whole target, with its three compilations,
+took 2 min 12 s.
 
 .. list-table::
    :header-rows: 1
@@ -983,24 +984,19 @@ and exclude compilation.
      - Three nodes in one set of two ways, parent counters in flops, a
        two-entry memory controller queue, two resets
      - 91,008
-     - under 1 s
+     - 1 s
      - No error
    * - ``pass_pipeline``, one lane
      - Three leaves in one set of two ways, two parents in one set of one
        way, root, counters 0 to 2
-     - 2,230,823
-     - 41 s
+     - 953,284
+     - 16 s
      - No error
    * - ``pass_pipeline``, two lanes
      - As above
-     - 6,556,554
-     - 206 s
+     - 3,186,020
+     - 67 s
      - No error
-
-``make model-broken`` builds two altered copies, one whose core reset clears
-the outstanding-read flag and one without the hold of section 7, and passes
-only if both are rejected. Both were rejected, the first by the invariant
-that the flag tracks the memory controller and the second by MAC freshness.
 
 The message model plays the read requests, write-backs, in-order responses,
 the memory controller's own reset and core resets against the line states
@@ -1012,45 +1008,124 @@ refill returns the newest copy and passes its check, and that the handler
 always returns to idle (liveness, and deadlock).
 
 The pipeline model steps the block cycle by cycle through S2 to S5 with the
-valid, dirty and LRU tables, the lanes with their snapshot, result and pad
-registers, the parked register, the four-deep pad alignment, the miss
-handler, the node port and the flush sweep. It checks that every write to
-one address gets the next version, that every node's stored MAC is made
-over its current counters with its parent's current counter once no MAC
-write is owed, that no hash result, pad or parked result is lost, that the
-macros and the keystream port see at most one operation per cycle, that no
-MAC write lands on another node or on a clean line, and that every walk
-finishes with all MAC writes done (liveness, and deadlock).
+valid, dirty and LRU tables, the lanes with their snapshot and write-back
+registers and a pad register for each, the parked register, the keystream
+port, the miss handler, the node port and the flush sweep. It follows the
+schedule of sections 7, 8 and 12 as built. The latencies it uses are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Event
+     - Cycle
+   * - Snapshot register free for the next pass (lane rule)
+     - Four blocks fed
+   * - High half to the write-back register
+     - S5+8
+   * - Hash ready
+     - S5+13
+   * - Child pad request on the port
+     - S5+1 of the pass above
+   * - Root pad request on the port
+     - S5+4 of the top pass
+   * - Pad loaded into its register
+     - Port cycle + 5
+
+The macros grant the S5 write, then an install, then a read, then a MAC
+write. A lane gives each pad to its write-back node if that node lacks one,
+and otherwise to its snapshot. MAC writes leave from the parked register
+first, then lane 0, then lane 1, and each sets the dirty bit of its line. The
+lane turn advances with every walk pass granted, a miss included. The hold
+of section 7 applies to walk passes only. The sweep runs to its end once
+begun, and walks wait for it while lines are still accepted. As in the
+logic, only the snapshot part of the lane rule is checked at issue.
+
+The pipeline model checks that every write to one address gets the next
+version, and that every node's stored MAC is made over its current counters
+with its parent's current counter once no MAC write is owed. It also checks
+that no hash result, pad or parked result is lost or given to another node,
+that the macros and the keystream port see at most one operation per cycle,
+that no MAC write lands on another node, and that no node with a MAC write
+outstanding is clean, swept or evicted. Every walk must finish with all MAC
+writes done (liveness, and deadlock). Fourteen cover statements, among them
+parking, a fill check, a dirty victim, a line waiting for the sweep, a MAC
+write waiting behind a read and a pad waiting for its hash, are all reached
+with one lane and with two.
+
+``make model-broken`` builds three altered copies and passes only if every
+one is rejected. The table gives the latest run. The states explored before
+the error vary from run to run with the order of the four threads.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 36 28 12
+
+   * - Copy
+     - Change
+     - Rejected by
+     - States
+   * - ``node_messages_broken``
+     - A core reset clears the outstanding-read flag
+     - Invariant that the flag tracks the memory controller
+     - 1,343
+   * - ``pass_pipeline_broken``
+     - No hold on a walk pass whose node has a pending MAC write (two
+       lanes)
+     - MAC freshness
+     - 198
+   * - ``pass_pipeline_root_broken``
+     - Root pad requested at S5+1, one pad register per lane (two lanes)
+     - Two keystream requests in one cycle
+     - 79
+
+In the second copy one leaf is walked twice in a row (36 cycles from reset),
+and the MAC write of the first walk lands after the second leaf pass has
+written version 2, so the counter rolls back to 1. In the third the root request meets the child
+request of the same pass on the keystream port, where the logic would send
+only one of them and lose the other's MAC write.
 
 18.2 What the Models Leave Out
 ------------------------------
 
-The pipeline model follows the pass schedule that preceded the present one.
-It grants MAC writes ahead of reads, requests the top-level pad in the cycle
-after its S5, checks the sweep's start conditions before each probe rather
-than running the sweep to its end, and does not set the dirty bit on a MAC
-write. The schedule of sections 7, 8.4 and 12 is therefore not model-checked.
-A copy with reads ahead of MAC writes was also explored at this size without
-error, but it is not part of ``make model``.
-
 The message model keeps a single parent in flops, so parent evictions are
 covered only by the pipeline model, and it reduces node data to one bit
-(current or stale). The pipeline model has two levels and the root rather
-than six levels, one line slot per leaf (slot 7, in the high half), no
-groups of several lines, no resets, no tampering (a failed check is an
-error), and a memory controller that accepts every request at once and
-answers after any delay. The drain buffer, the CAM, the output and the key
-load are not modelled. Counters cycle through 1 and 2 after their first
-write.
+(current or stale).
+
+The pipeline model has two levels and the root rather than six levels, one
+line slot per leaf (slot 7, in the high half), no groups of several lines,
+no resets, no tampering (a failed check is an error), and a memory
+controller that accepts every request at once and answers after any delay.
+The drain buffer, the CAM, the output and the key load are not modelled.
+Counters cycle through 1 and 2 after their first write.
+
+With two levels a walk takes 8 cycles with two lanes and 16 with one, so a
+node comes back to its lane far sooner than in the six-level tree. The hold
+of section 7 is therefore reached in the model, and the pad of a level-5
+node is never timed against the level-3 node before it in its lane. A root request at S5+2 with a single pad
+register per lane was also explored without error in both configurations,
+because at this depth a pad always meets its hash by the cycle in which the
+next pad of its lane is loaded.
+
+The miss handler sees probe results at S4 and skips the intermediate states
+of the logic, so its timing is looser than the logic's. A pad request is
+sent to the lane that holds its node, not to the lane recorded at the last
+S5. The two agree as long as the hold is in force. A line arrives only while
+no walk is active or in the cycle in which the walk ends, because the queued
+line is not read before then and an earlier arrival adds states but no
+behaviour.
 
 18.3 Decisions Taken From the Models
 ------------------------------------
 
 The models made the specification decide the following:
 
-* The hold on a pass whose node has a pending MAC write is required with two
-  lanes under the earlier schedule. Without it the pipeline model finds a MAC
-  made over a rolled-back counter after two walks on one leaf.
+* The hold on a walk pass whose node has a pending MAC write is required
+  with two lanes. Without it the pipeline model finds a MAC made over a
+  rolled-back counter after two walks on one leaf. With one lane the same
+  copy passes, because the first MAC write lands before the second leaf
+  pass writes.
 * The miss handler must wait until the lanes are empty. Without the wait the
   pipeline model finds a stale MAC with two lanes.
 * The outstanding-read flag survives a core reset and is cleared only by
@@ -1059,7 +1134,10 @@ The models made the specification decide the following:
 * A memory controller reset alone loses accepted write-backs, which the
   message model shows as a written node with no current copy. It is
   therefore asserted only together with ``rst_n``.
-* The lane rule counts a pad requested by any earlier pass, not only by the
-  pass that issues. The narrower reading would stop the two-lane cadence.
+* Only the snapshot part of the lane rule needs logic. With it alone no hash
+  result is lost and no MAC write misses its write-back register, with one
+  lane or two, and with MAC writes behind reads.
+* The root pad request must not share a cycle with the child request of the
+  level-5 pass, which the request at S5+1 would do.
 * Pads can arrive before or after the hash with one lane or two, so a lane
   keeps whichever comes first.

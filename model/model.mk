@@ -33,15 +33,22 @@ $(MODEL_BUILD)/pass_pipeline_lanes%.m: $(MODEL_SOURCE)/pass_pipeline.m | model-t
 	sed 's/^  NUM_MULTIPLIERS : 2;/  NUM_MULTIPLIERS : $*;/' $< > $@
 	grep -q '^  NUM_MULTIPLIERS : $*;' $@
 
-# Wrong rules that each model must reject: the outstanding-read flag cleared
-# by a core reset, and a walk pass issued over an outstanding MAC write.
+# Wrong rules that the models must reject: the outstanding-read flag cleared
+# by a core reset, a walk pass issued over an outstanding MAC write, and the
+# root pad requested in the cycle after S5 with one pad register per lane.
 $(MODEL_BUILD)/node_messages_broken.m: $(MODEL_SOURCE)/node_messages.m | model-tools
 	sed '/^procedure core_reset/,/^end;/ s/^  clear_request();/  clear_request();\n  outstanding := false;/' $< > $@
 	! cmp -s $< $@
 
 $(MODEL_BUILD)/pass_pipeline_broken.m: $(MODEL_SOURCE)/pass_pipeline.m | model-tools
-	sed 's/return lane_ready(turn, walk_node()) & !mac_pending(walk_node());/return lane_ready(turn, walk_node());/' $< > $@
+	sed 's/return lane_ready(turn) & !mac_pending(walk_node());/return lane_ready(turn);/' $< > $@
 	! cmp -s $< $@
+
+$(MODEL_BUILD)/pass_pipeline_root_broken.m: $(MODEL_SOURCE)/pass_pipeline.m | model-tools
+	sed -e 's/^  ROOT_REQUEST    : 4;/  ROOT_REQUEST    : 1;/' \
+	    -e 's/^  PAD_REGISTERS   : 2;/  PAD_REGISTERS   : 1;/' $< > $@
+	grep -q '^  ROOT_REQUEST    : 1;' $@
+	grep -q '^  PAD_REGISTERS   : 1;' $@
 
 # ----------------------------------------------------------------------------
 # Verifiers
@@ -70,8 +77,10 @@ model: $(foreach name,$(MODELS),$(MODEL_BUILD)/$(name).run)
 	  fi; \
 	done
 
-model-broken: $(MODEL_BUILD)/node_messages_broken.run $(MODEL_BUILD)/pass_pipeline_broken.run
-	@for name in node_messages_broken pass_pipeline_broken; do \
+BROKEN_MODELS := node_messages_broken pass_pipeline_broken pass_pipeline_root_broken
+
+model-broken: $(foreach name,$(BROKEN_MODELS),$(MODEL_BUILD)/$(name).run)
+	@for name in $(BROKEN_MODELS); do \
 	  echo "model: $$name (must fail)"; \
 	  $(MODEL_BUILD)/$$name.run > $(MODEL_BUILD)/$$name.log 2>&1; \
 	  status=$$?; \

@@ -17,8 +17,10 @@ const
   NUM_MULTIPLIERS : 2;
   PASS_GAP        : 8 / NUM_MULTIPLIERS;
   FEED            : 8;
-  HASH_TAIL       : 3;
-  KS_LATENCY      : 4;
+  HASH_TAIL       : 5;
+  KS_LATENCY      : 5;
+  ROOT_REQUEST    : 4;
+  PAD_REGISTERS   : 2;
   COUNT_MAX       : 2;
   LEAVES          : 3;
   NODES           : 5;
@@ -36,6 +38,7 @@ type
   timer_t  : 0..FEED;
   age_t    : 1..KS_LATENCY;
   gap_t    : 0..PASS_GAP-1;
+  delay_t  : 0..ROOT_REQUEST-1;
 
   content_t : record
     low  : count_t;
@@ -71,24 +74,24 @@ type
     set   : set_t;
     hit   : boolean;
     way   : way_t;
+    lane  : lane_t;
     line  : line_t;
   end;
 
   part_kind_t : enum { MacResult, FillCheck };
 
   part_t : record
-    valid         : boolean;
-    kind          : part_kind_t;
-    node          : node_t;
-    set           : set_t;
-    way           : way_t;
-    content       : content_t;
-    stored        : mac_t;
-    timer         : timer_t;
-    pad_requested : boolean;
-    pad_valid     : boolean;
-    pad           : count_t;
-    park          : boolean;
+    valid     : boolean;
+    kind      : part_kind_t;
+    node      : node_t;
+    set       : set_t;
+    way       : way_t;
+    content   : content_t;
+    stored    : mac_t;
+    timer     : timer_t;
+    pad_valid : boolean;
+    pad       : count_t;
+    park      : boolean;
   end;
 
   lane_state_t : record
@@ -139,10 +142,10 @@ type
   end;
 
   top_request_t : record
-    valid   : boolean;
-    node    : node_t;
-    counter : count_t;
-    lane    : lane_t;
+    valid : boolean;
+    node  : node_t;
+    lane  : lane_t;
+    delay : delay_t;
   end;
 
 -- ----------------------------------------------------------------------------
@@ -164,6 +167,7 @@ var
   walk         : walk_t;
   gap          : gap_t;
   handler      : handler_t;
+  sweeping     : boolean;
   queued       : queued_t;
   port_request : port_request_t;
   outstanding  : boolean;
@@ -332,28 +336,12 @@ begin
   end;
 end;
 
--- A pass may issue when its lane will take the snapshot at S5 and the
--- lane's latest result will leave: its pad is requested, it is parked, or
--- this very pass requests its pad.
-function lane_ready(l : lane_t; n : node_t) : boolean;
+-- Only the snapshot part of the lane rule is checked at issue, as in the
+-- logic.  That the previous result leaves in time rests on the spacing, and
+-- the "hash result lost" assertion checks it.
+function lane_ready(l : lane_t) : boolean;
 begin
-  if lane[l].snapshot.valid then
-    if lane[l].snapshot.timer > 4 then
-      return false;
-    endif;
-    if lane[l].snapshot.kind = MacResult
-       & !lane[l].snapshot.pad_requested & !lane[l].snapshot.park
-       & parent_of(lane[l].snapshot.node) != n then
-      return false;
-    endif;
-  elsif lane[l].result.valid then
-    if lane[l].result.kind = MacResult
-       & !lane[l].result.pad_requested & !lane[l].result.park
-       & parent_of(lane[l].result.node) != n then
-      return false;
-    endif;
-  endif;
-  return true;
+  return !lane[l].snapshot.valid | lane[l].snapshot.timer <= 4;
 end;
 
 function mac_ready(p : part_t) : boolean;
@@ -366,6 +354,13 @@ begin
   return (exists l : lane_t do mac_ready(lane[l].result) end) | parked.valid & parked.pad_valid;
 end;
 
+-- A pad is held until it meets its hash, which forms the MAC.
+function pad_held(d : lane_state_t) : boolean;
+begin
+  return (d.snapshot.valid & d.snapshot.pad_valid)
+       | (d.result.valid & d.result.pad_valid & d.result.timer > 0);
+end;
+
 procedure clear_part(var p : part_t);
 begin
   p.valid := false;
@@ -376,7 +371,6 @@ begin
   undefine p.content;
   undefine p.stored;
   undefine p.timer;
-  undefine p.pad_requested;
   undefine p.pad_valid;
   undefine p.pad;
   undefine p.park;
@@ -391,6 +385,7 @@ begin
   undefine s.set;
   undefine s.hit;
   undefine s.way;
+  undefine s.lane;
   undefine s.line;
 end;
 
@@ -436,7 +431,7 @@ end;
 
 function walk_can_issue() : boolean;
 begin
-  if gap != 0 then
+  if gap != 0 | sweeping then
     return false;
   endif;
   if walk.active then
@@ -446,18 +441,12 @@ begin
   elsif !queued.valid then
     return false;
   endif;
-  return lane_ready(turn, walk_node()) & !mac_pending(walk_node());
-end;
-
-function probe_node() : node_t;
-begin
-  return node_at(walk.leaf, handler.level);
+  return lane_ready(turn) & !mac_pending(walk_node());
 end;
 
 function handler_can_issue() : boolean;
 begin
-  return (handler.state = Probing | handler.state = VictimProbe)
-         & !mac_pending(probe_node());
+  return handler.state = Probing | handler.state = VictimProbe;
 end;
 
 function dirty_line_exists() : boolean;
@@ -467,17 +456,26 @@ begin
   end end;
 end;
 
-function sweep_in_flight() : boolean;
+function passes_in_flight() : boolean;
 begin
-  return (s3.valid & s3.kind = SweepPass) | (s4.valid & s4.kind = SweepPass)
-       | (s5.valid & s5.kind = SweepPass);
+  return s3.valid | s4.valid | s5.valid;
 end;
 
-function sweep_possible() : boolean;
+function lanes_empty() : boolean;
 begin
-  return !walk.active & !queued.valid & handler.state = Idle
-         & !lanes_hold_results() & !parked.valid & dirty_line_exists()
-         & !port_request.valid & !sweep_in_flight();
+  return forall l : lane_t do !lane[l].snapshot.valid & !lane[l].result.valid end;
+end;
+
+function sweep_can_begin() : boolean;
+begin
+  return !sweeping & !walk.active & !queued.valid & handler.state = Idle
+         & lanes_empty() & !parked.valid & dirty_line_exists() & !passes_in_flight();
+end;
+
+-- One sweep probe at a time, each with the node port free for its write-back
+function sweep_can_issue() : boolean;
+begin
+  return sweeping & !passes_in_flight() & dirty_line_exists() & !port_request.valid;
 end;
 
 function read_stage(kind : pass_kind_t; l : leaf_t; level : level_t) : stage_t;
@@ -492,6 +490,11 @@ begin
   s.level := level;
   s.set   := set_of(n);
   s.hit   := present(n);
+  if kind = WalkPass then
+    s.lane := turn;
+  else
+    undefine s.lane;
+  endif;
   if s.hit then
     s.way := way_of(n);
   else
@@ -560,14 +563,15 @@ begin
   endfor;
   top_request.valid := false;
   undefine top_request.node;
-  undefine top_request.counter;
   undefine top_request.lane;
+  undefine top_request.delay;
   walk.active := false;
   undefine walk.leaf;
   undefine walk.level;
   undefine walk.stopped;
   gap := 0;
   clear_handler();
+  sweeping := false;
   queued.valid := false;
   undefine queued.leaf;
   clear_port_request(port_request);
@@ -586,18 +590,26 @@ end;
 -- One clock cycle
 -- ----------------------------------------------------------------------------
 --
--- Inputs chosen freely each cycle: a line for one leaf, a sweep step while
--- the block drains, and whether the memory controller moves.
+-- Inputs chosen freely each cycle: a line for one leaf, ENABLE low (the
+-- sweep begins if it can), and whether the memory controller answers.
+-- Nothing looks at the queued line while a walk is active, so a line
+-- arrives only outside a walk or in the cycle its walk ends.  An earlier
+-- arrival would add states and no behaviour.
+
+function line_may_arrive() : boolean;
+begin
+  return !queued.valid
+         & (!walk.active | (s5.valid & s5.kind = WalkPass & s5.hit & s5.level = TOP_LEVEL));
+end;
 
 ruleset arrive : arrive_t; sweep : boolean; port : boolean do
 rule "cycle"
-  (arrive = LEAVES | !queued.valid)
-  & (!sweep | sweep_possible())
+  (arrive = LEAVES | line_may_arrive())
+  & (!sweep | sweep_can_begin())
   & (!port | pending_read.valid)
 ==>
 var
   old_lane      : array [lane_t] of lane_state_t;
-  old_parked    : part_t;
   old_s4        : stage_t;
   old_handler   : handler_t;
   new_s3        : stage_t;
@@ -621,28 +633,35 @@ var
   found         : boolean;
 begin
   old_lane    := lane;
-  old_parked  := parked;
   old_s4      := s4;
   old_handler := handler;
   clear_stage(new_s3);
   clear_stage(new_s5);
   clear_keystream(request);
-  requests   := 0;
-  operations := 0;
+  requests    := 0;
+  operations  := 0;
   probe_event := false;
   fill_event  := false;
   fill_passed := false;
   response    := false;
 
   -- Macro arbitration
-  s5_write      := s5.valid & s5.kind = WalkPass;
+  s5_write      := s5.valid & s5.kind = WalkPass & s5.hit;
   install_write := !s5_write & handler.state = Installing;
-  mac_write     := !s5_write & !install_write & any_mac_ready();
-  walk_read     := !s5_write & !install_write & !any_mac_ready() & walk_can_issue();
-  handler_read  := !s5_write & !install_write & !any_mac_ready() & !walk_read
+  walk_read     := !s5_write & handler.state != Installing & walk_can_issue();
+  handler_read  := !s5_write & handler.state != Installing & !walk_read
                    & handler_can_issue();
-  sweep_read    := !s5_write & !install_write & !any_mac_ready() & !walk_read
-                   & !handler_read & sweep;
+  sweep_read    := !s5_write & handler.state != Installing & !walk_read & !handler_read
+                   & sweep_can_issue();
+  mac_write     := !s5_write & handler.state != Installing
+                   & !walk_read & !handler_read & !sweep_read & any_mac_ready();
+
+  -- Sweep begins and ends
+  if sweep then
+    sweeping := true;
+  elsif sweeping & !passes_in_flight() & !dirty_line_exists() then
+    sweeping := false;
+  endif;
 
   -- S2 reads, before any write of this cycle
   if walk_read then
@@ -662,6 +681,7 @@ begin
     endif;
     walk.level := walk.level + 1;
     gap := PASS_GAP - 1;
+    turn := (turn + 1) % NUM_MULTIPLIERS;
   elsif gap != 0 then
     gap := gap - 1;
   endif;
@@ -702,24 +722,25 @@ begin
     endif;
   endif;
 
-  -- MAC write: lane 0, lane 1, then the parked register
+  -- MAC write: the parked register, lane 0, then lane 1
   if mac_write then
     operations := operations + 1;
-    found := false;
-    for l : lane_t do
-      if !found & mac_ready(old_lane[l].result) then
-        p := old_lane[l].result;
-        clear_part(lane[l].result);
-        found := true;
-      endif;
-    endfor;
-    if !found then
-      p := old_parked;
+    if parked.valid & parked.pad_valid then
+      p := parked;
       clear_part(parked);
+    else
+      found := false;
+      for l : lane_t do
+        if !found & mac_ready(old_lane[l].result) then
+          p := old_lane[l].result;
+          clear_part(lane[l].result);
+          found := true;
+        endif;
+      endfor;
     endif;
     assert cache[p.set][p.way].valid & cache[p.set][p.way].tag = p.node
       "MAC write lands on another node";
-    assert cache[p.set][p.way].dirty "MAC write to a clean line";
+    cache[p.set][p.way].dirty             := true;
     cache[p.set][p.way].data.content.high := p.content.high;
     cache[p.set][p.way].data.mac.low      := p.content.low;
     cache[p.set][p.way].data.mac.high     := p.content.high;
@@ -729,7 +750,7 @@ begin
 
   assert operations <= 1 "two macro operations in one cycle";
 
-  -- Lanes: feed, hash, pads, parking
+  -- Lanes: feed, hash, fill checks, parking
   for l : lane_t do
     if lane[l].result.valid then
       if lane[l].result.timer > 0 then
@@ -759,6 +780,8 @@ begin
     endif;
   endfor;
 
+  -- Pads: a lane gives each pad to its write-back node if that one lacks a
+  -- pad, else to its snapshot, so pads must arrive in node order.
   if keystream[KS_LATENCY].valid then
     n := keystream[KS_LATENCY].node;
     if keystream[KS_LATENCY].to_parked then
@@ -767,49 +790,38 @@ begin
       parked.pad := keystream[KS_LATENCY].counter;
     else
       l_new := keystream[KS_LATENCY].lane;
-      if lane[l_new].result.valid & lane[l_new].result.node = n & !lane[l_new].result.pad_valid then
+      if PAD_REGISTERS = 1 then
+        assert !pad_held(old_lane[l_new]) "pad register still holds a pad";
+      endif;
+      if lane[l_new].result.valid & !lane[l_new].result.pad_valid then
+        assert lane[l_new].result.node = n "pad given to another node";
         lane[l_new].result.pad_valid := true;
         lane[l_new].result.pad := keystream[KS_LATENCY].counter;
-      elsif lane[l_new].snapshot.valid & lane[l_new].snapshot.node = n
-            & !lane[l_new].snapshot.pad_valid then
+      elsif lane[l_new].snapshot.valid & !lane[l_new].snapshot.pad_valid then
+        assert lane[l_new].snapshot.node = n "pad given to another node";
         lane[l_new].snapshot.pad_valid := true;
         lane[l_new].snapshot.pad := keystream[KS_LATENCY].counter;
       else
-        error "pad arrives at a lane without its node";
+        error "pad arrives at a lane with no node to take it";
       endif;
     endif;
   endif;
 
-  -- Pad for the top node, the cycle after its S5
-  if top_request.valid then
-    requests := requests + 1;
-    request.valid     := true;
-    request.node      := top_request.node;
-    request.counter   := top_request.counter;
-    request.to_parked := false;
-    request.lane      := top_request.lane;
-    top_request.valid := false;
-    undefine top_request.node;
-    undefine top_request.counter;
-    undefine top_request.lane;
-  endif;
-
-  -- S5 of a walk pass: snapshot, versions, pads, root
+  -- S5 of a walk pass that hits: snapshot, versions, pads, root
   if s5_write then
-    assert !lane[turn].snapshot.valid "snapshot register busy at S5";
-    p.valid         := true;
-    p.kind          := MacResult;
-    p.node          := s5.node;
-    p.set           := s5.set;
-    p.way           := s5.way;
-    p.content       := s5.line.data.content;
+    assert !lane[s5.lane].snapshot.valid "snapshot register busy at S5";
+    p.valid     := true;
+    p.kind      := MacResult;
+    p.node      := s5.node;
+    p.set       := s5.set;
+    p.way       := s5.way;
+    p.content   := s5.line.data.content;
     undefine p.stored;
-    p.timer         := FEED;
-    p.pad_requested := false;
-    p.pad_valid     := false;
+    p.timer     := FEED;
+    p.pad_valid := false;
     undefine p.pad;
-    p.park          := false;
-    lane[turn].snapshot := p;
+    p.park      := false;
+    lane[s5.lane].snapshot := p;
     owed[s5.node] := true;
 
     if s5.level = 0 then
@@ -824,13 +836,8 @@ begin
       request.counter := child_counter(s5.line.data, n);
       found := false;
       for l : lane_t do
-        if lane[l].snapshot.valid & lane[l].snapshot.kind = MacResult & lane[l].snapshot.node = n then
-          lane[l].snapshot.pad_requested := true;
-          request.to_parked := false;
-          request.lane := l;
-          found := true;
-        elsif lane[l].result.valid & lane[l].result.kind = MacResult & lane[l].result.node = n then
-          lane[l].result.pad_requested := true;
+        if (lane[l].snapshot.valid & lane[l].snapshot.kind = MacResult & lane[l].snapshot.node = n)
+           | (lane[l].result.valid & lane[l].result.kind = MacResult & lane[l].result.node = n) then
           request.to_parked := false;
           request.lane := l;
           found := true;
@@ -838,7 +845,6 @@ begin
       endfor;
       if !found then
         assert parked.valid & parked.node = n "pad requested for a result that is gone";
-        parked.pad_requested := true;
         request.to_parked := true;
         undefine request.lane;
       endif;
@@ -846,13 +852,55 @@ begin
 
     if s5.level = TOP_LEVEL then
       root[s5.node - LEAVES] := next_count(root[s5.node - LEAVES]);
-      top_request.valid   := true;
-      top_request.node    := s5.node;
-      top_request.counter := root[s5.node - LEAVES];
-      top_request.lane    := turn;
+      top_request.valid := true;
+      top_request.node  := s5.node;
+      top_request.lane  := s5.lane;
+      top_request.delay := ROOT_REQUEST - 1;
+      walk.active := false;
+      undefine walk.leaf;
+      undefine walk.level;
+      undefine walk.stopped;
     endif;
+  endif;
 
-    turn := (turn + 1) % NUM_MULTIPLIERS;
+  -- S5 of a walk pass that misses: stop the walk, park the result below
+  if s5.valid & s5.kind = WalkPass & !s5.hit then
+    walk.stopped := true;
+    walk.level   := s5.level;
+    handler.state      := Draining;
+    handler.stop_level := s5.level;
+    if s5.level > 0 then
+      n := node_at(s5.leaf, s5.level - 1);
+      found := false;
+      for l : lane_t do
+        if lane[l].snapshot.valid & lane[l].snapshot.kind = MacResult & lane[l].snapshot.node = n then
+          lane[l].snapshot.park := true;
+          found := true;
+        elsif lane[l].result.valid & lane[l].result.kind = MacResult & lane[l].result.node = n then
+          lane[l].result.park := true;
+          found := true;
+        endif;
+      endfor;
+      assert found "result to park is gone";
+    endif;
+  endif;
+
+  -- Pad for the top node, on the port ROOT_REQUEST cycles after its S5
+  if top_request.valid then
+    if top_request.delay = 0 then
+      requests := requests + 1;
+      request.valid     := true;
+      request.node      := top_request.node;
+      request.counter   := root[top_request.node - LEAVES];
+      request.to_parked := false;
+      request.lane      := top_request.lane;
+      top_request.valid := false;
+      undefine top_request.node;
+      undefine top_request.lane;
+      undefine top_request.delay;
+    else
+      top_request.delay := top_request.delay - 1;
+    endif;
   endif;
 
   -- S5 of a sweep probe: write back and clean
@@ -869,8 +917,8 @@ begin
   -- S4: compare and increment
   if old_s4.valid then
     if old_s4.kind = WalkPass then
+      new_s5 := old_s4;
       if old_s4.hit then
-        new_s5 := old_s4;
         if old_s4.level = 0 then
           new_s5.line.data.content.high := next_count(old_s4.line.data.content.high);
         else
@@ -881,31 +929,10 @@ begin
             new_s5.line.data.content.low := next_count(old_s4.line.data.content.low);
           endif;
         endif;
-        if old_s4.level = TOP_LEVEL then
-          walk.active := false;
-          undefine walk.leaf;
-          undefine walk.level;
-          undefine walk.stopped;
-        endif;
       else
-        walk.stopped := true;
-        walk.level   := old_s4.level;
-        handler.state      := Draining;
-        handler.stop_level := old_s4.level;
-        if old_s4.level > 0 then
-          n := node_at(old_s4.leaf, old_s4.level - 1);
-          found := false;
-          for l : lane_t do
-            if lane[l].snapshot.valid & lane[l].snapshot.kind = MacResult & lane[l].snapshot.node = n then
-              lane[l].snapshot.park := true;
-              found := true;
-            elsif lane[l].result.valid & lane[l].result.kind = MacResult & lane[l].result.node = n then
-              lane[l].result.park := true;
-              found := true;
-            endif;
-          endfor;
-          assert found "result to park is gone";
-        endif;
+        undefine new_s5.way;
+        undefine new_s5.lane;
+        undefine new_s5.line;
       endif;
     elsif old_s4.kind = ProbePass then
       probe_event := true;
@@ -986,18 +1013,17 @@ begin
       clear_port_request(pending_read);
       outstanding := false;
       assert !lane[0].snapshot.valid & !lane[0].result.valid "fill check finds its lane busy";
-      p.valid         := true;
-      p.kind          := FillCheck;
-      p.node          := n;
-      p.set           := set_of(n);
+      p.valid     := true;
+      p.kind      := FillCheck;
+      p.node      := n;
+      p.set       := set_of(n);
       undefine p.way;
-      p.content       := handler.fill.content;
-      p.stored        := handler.fill.mac;
-      p.timer         := FEED;
-      p.pad_requested := true;
-      p.pad_valid     := false;
+      p.content   := handler.fill.content;
+      p.stored    := handler.fill.mac;
+      p.timer     := FEED;
+      p.pad_valid := false;
       undefine p.pad;
-      p.park          := false;
+      p.park      := false;
       lane[0].snapshot := p;
       requests := requests + 1;
       request.valid     := true;
@@ -1108,7 +1134,7 @@ cover "fill check"                handler.state = Checking;
 cover "dirty victim written back" handler.state = WritingBack;
 cover "handler waits for lanes"   handler.state = Draining & lanes_hold_results();
 cover "next walk held"            !walk.active & queued.valid & mac_pending(queued.leaf);
-cover "sweep probe in flight"     sweep_in_flight();
+cover "sweep probe in flight"     s5.valid & s5.kind = SweepPass;
 cover "lane holds two results"    exists l : lane_t do
                                     lane[l].snapshot.valid & lane[l].result.valid
                                   end;
@@ -1119,4 +1145,7 @@ cover "result waits for its pad"  exists l : lane_t do
 cover "pad waits for its result"  exists l : lane_t do
                                     lane[l].snapshot.valid & lane[l].snapshot.pad_valid
                                   end;
-cover "walk pass behind a sweep probe" s3.valid & s3.kind = WalkPass & s5.valid & s5.kind = SweepPass;
+cover "line waits for the sweep"  sweeping & queued.valid;
+cover "MAC write waits for a read" any_mac_ready() & walk_can_issue()
+                                  & !(s5.valid & s5.kind = WalkPass & s5.hit);
+cover "pad waits in its register"  exists l : lane_t do pad_held(lane[l]) & lane[l].result.valid end;
