@@ -398,10 +398,12 @@ requests come from three sources, as the table shows.
 
 The request registers are loaded from the S5 register, which keeps the
 counter select and the wire to the north edge out of the S4 merge. The
-level-5 request waits four cycles so that its pad arrives at least eight
-cycles after the previous pad of its lane. Leaf passes make no request, so
-the level-5 request never meets another one, and fill checks start only
-while no walk pass is in flight.
+level-5 request waits four cycles so that it never meets the child request
+of the same pass on the port, and so that its pad arrives after the lane has
+formed the MAC of its previous result (7 cycles after that lane's previous
+pad with two lanes, 3 with one, each lane holding two pad registers). Leaf
+passes make no request, so the level-5 request never meets another one, and
+fill checks start only while no walk pass is in flight.
 
 8.5 Walk Timing
 ---------------
