@@ -301,7 +301,10 @@ following hold in the current cycle:
   line is accepted in this cycle, or at most 30 otherwise.
 
 A line that leaves in the same cycle is not counted as free, so at most 31
-lines are held. ``drain_ready`` does not depend on ``line_ready``.
+lines are held in the entries and the input register. Two more can sit in
+the output stages (E1 and the line out register), so with ``line_ready``
+held low the block accepts exactly 33 lines before ``drain_ready`` stays low.
+``drain_ready`` does not depend on ``line_ready``.
 
 Lines leave on the line port in acceptance order, with address and data
 unchanged. A line inside the region carries its version, and a line outside
