@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Implementation flow from RTL to placement
+# flow.mk  Implementation flow from RTL to GDS and views
 # ============================================================================
 
 # ----------------------------------------------------------------------------
@@ -68,6 +68,15 @@ PLACE_CORNERS   := slow
 PLACE_DENSITY   := 0.62
 SCAN_CHAINS     := 16
 AXI_SCAN_CHAINS := 1
+
+# Clock trees and repair
+CORNERS         := slow fast
+CLOCK_LAYERS    := M5-M6
+SETUP_MARGIN_PS := 10
+HOLD_MARGIN_PS  := 10
+
+# Engineering change: 1 repairs what the routed database still misses
+ECO_REPAIR      := 1
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -206,6 +215,181 @@ $(BUILD)/3_place.odb: $(STAMPS)/place.sha
 global_place: $(BUILD)/3_1_global.odb
 scan: $(BUILD)/3_2_scan.odb
 place: $(BUILD)/3_place.odb
+
+# ----------------------------------------------------------------------------
+# Clock trees and timing repair
+# ----------------------------------------------------------------------------
+
+STAGE_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+            SDC=$(SDC_FUNC) DONT_USE=$(DONT_USE) SIGNAL_LAYERS=$(SIGNAL_LAYERS) \
+            CLOCK_LAYERS=$(CLOCK_LAYERS) REPORT_DIR=$(REPORTS) CORNERS="$(CORNERS)"
+STAGE_INPUTS = flow/load.tcl flow/report_timing.tcl $(SDC_FUNC) $(DONT_USE)
+
+$(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
+	@$(call stamp,$@,flow/cts.tcl $(STAGE_INPUTS) $(BUILD)/3_place.odb,$(CORNERS))
+
+$(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sha
+	@echo "clock trees: $@"
+	@$(STAGE_ENV) INPUT=$(BUILD)/3_place.odb RESULT=$@ \
+	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
+	@grep '^cts:' $(LOGS)/cts.log
+
+REPAIR_SETTINGS := $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CORNERS)
+
+$(STAMPS)/cts_repair.sha: $(BUILD)/4_1_cts.odb FORCE
+	@$(call stamp,$@,flow/cts_repair.tcl $(STAGE_INPUTS) $(BUILD)/4_1_cts.odb,$(REPAIR_SETTINGS))
+
+$(BUILD)/4_cts.odb: $(STAMPS)/cts_repair.sha
+	@echo "timing repair: $@"
+	@$(STAGE_ENV) INPUT=$(BUILD)/4_1_cts.odb RESULT=$@ STAGE=cts \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	$(OPENROAD) flow/cts_repair.tcl > $(LOGS)/cts_repair.log 2>&1 || (tail -20 $(LOGS)/cts_repair.log; exit 1)
+	@cat $(REPORTS)/cts_summary.txt
+
+.PHONY: cts
+cts: $(BUILD)/4_cts.odb
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+$(STAMPS)/global_route.sha: $(BUILD)/4_cts.odb FORCE
+	@$(call stamp,$@,flow/global_route.tcl $(STAGE_INPUTS) $(BUILD)/4_cts.odb,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
+	@echo "global route: $@"
+	@$(STAGE_ENV) INPUT=$(BUILD)/4_cts.odb RESULT=$@ STAGE=global_route \
+	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
+	@grep -E 'GRT-0096|Total .*Overflow|Total' $(LOGS)/global_route.log | tail -12
+	@cat $(REPORTS)/global_route_summary.txt
+
+$(STAMPS)/detail_route.sha: $(BUILD)/5_1_grt.odb FORCE
+	@$(call stamp,$@,flow/detail_route.tcl $(BUILD)/5_1_grt.odb,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+
+$(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.sha
+	@echo "detailed route: $@"
+	@INPUT=$(BUILD)/5_1_grt.odb RESULT=$@ REPORT_DIR=$(REPORTS) \
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
+	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || (tail -20 $(LOGS)/detail_route.log; exit 1)
+	@grep -E 'DRT-0199|Number of violations' $(LOGS)/detail_route.log | tail -3
+
+$(STAMPS)/fill.sha: $(BUILD)/5_2_route.odb FORCE
+	@$(call stamp,$@,flow/fill.tcl $(BUILD)/5_2_route.odb,)
+
+$(BUILD)/5_3_fill.odb: $(STAMPS)/fill.sha
+	@echo "fill: $@"
+	@INPUT=$(BUILD)/5_2_route.odb RESULT=$@ \
+	$(OPENROAD) flow/fill.tcl > $(LOGS)/fill.log 2>&1 || (tail -20 $(LOGS)/fill.log; exit 1)
+
+.PHONY: route
+route: $(BUILD)/5_3_fill.odb
+
+# ----------------------------------------------------------------------------
+# Engineering change on the routed database
+# ----------------------------------------------------------------------------
+
+RCX_RULES       := $(PLATFORM_DIR)/rcx_patterns.rules
+ECO_SPEF        := $(BUILD)/eco/5_3_fill.spef
+
+$(ECO_SPEF): $(BUILD)/5_3_fill.odb
+	@echo "extraction for the ECO: $@"
+	@mkdir -p $(dir $@)
+	@INPUT=$< CORNER=slow CELL_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SPEF=$@ \
+	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract.log 2>&1 || (tail -20 $(LOGS)/eco_extract.log; exit 1)
+
+$(STAMPS)/eco.sha: $(BUILD)/5_3_fill.odb $(ECO_SPEF) FORCE
+	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb,$(REPAIR_SETTINGS) $(ECO_REPAIR))
+
+$(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
+	@echo "eco: $@"
+	@$(STAGE_ENV) INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ SPEF=$(ECO_SPEF) ECO_REPAIR=$(ECO_REPAIR) \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	@grep '^eco:' $(LOGS)/eco.log
+
+.PHONY: eco
+eco: $(BUILD)/6_eco.odb
+
+# ----------------------------------------------------------------------------
+# Final database and GDS
+# ----------------------------------------------------------------------------
+
+GDS_FILES       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_R_220121a.gds \
+                   $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+KLAYOUT_TECH    := $(BUILD)/klayout.lyt
+
+$(STAMPS)/final.sha: $(BUILD)/6_eco.odb FORCE
+	@$(call stamp,$@,flow/final.tcl flow/place_image.py $(BUILD)/6_eco.odb,)
+
+$(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/final.sha
+	@echo "final: $(BUILD)/final.odb"
+	@INPUT=$(BUILD)/6_eco.odb RESULT=$(BUILD)/final.odb RESULT_DEF=$(BUILD)/final.def \
+	RESULT_VERILOG=$(BUILD)/final.v \
+	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
+	@INPUT=$(BUILD)/final.odb IMAGE=$(REPORTS)/layout.png WIRES=1 \
+	$(OPENROAD_PY) flow/place_image.py > $(LOGS)/layout_image.log 2>&1
+	@$(PYTHON) scripts/audit_cells.py --approved $(APPROVED) --dont-use $(DONT_USE) \
+	  $(addprefix --macro ,$(MACROS)) $(BUILD)/final.def > $(REPORTS)/final_audit.txt \
+	  || (cat $(REPORTS)/final_audit.txt; exit 1)
+	@cat $(REPORTS)/final_audit.txt
+
+# The technology file names its LEFs relative to the DEF's folder, so it is
+# written beside final.def
+$(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEFS)
+	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	  --lef-files $(LEFS) --reference-dir $(BUILD) --use-relative-paths > /dev/null
+
+# The SRAMs have no layout and stay empty cells
+$(BUILD)/final.gds: $(BUILD)/final.def $(KLAYOUT_TECH) $(GDS_FILES)
+	@echo "gds: $@"
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) \
+	  -rd in_def=$(BUILD)/final.def -rd in_files="$(GDS_FILES)" -rd seal_file="" \
+	  -rd out_file=$@ -rd tech_file=$(KLAYOUT_TECH) -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py > $(LOGS)/gds.log 2>&1 || (tail -20 $(LOGS)/gds.log; exit 1)
+
+.PHONY: final
+final: $(BUILD)/final.odb $(BUILD)/final.gds
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+HANDOFF         := $(BUILD)/handoff
+HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
+                   $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+                   $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc)
+
+$(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
+	@mkdir -p $(HANDOFF)
+	cp $< $@
+
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.odb
+	@mkdir -p $(HANDOFF)
+	@INPUT=$< LEF=$(HANDOFF)/$(DESIGN).lef VERILOG=$(HANDOFF)/$(DESIGN).v \
+	$(OPENROAD) flow/handoff_abstract.tcl > $(LOGS)/handoff_abstract.log 2>&1 \
+	  || (tail -20 $(LOGS)/handoff_abstract.log; exit 1)
+
+# Timing models take the functional constraints without the port driving cell
+$(HANDOFF)/views_func.sdc: $(SDC_FUNC)
+	@mkdir -p $(HANDOFF)
+	grep -v '^set_driving_cell' $< > $@
+
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+$(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef &: $(BUILD)/final.odb $(HANDOFF)/views_func.sdc
+	@INPUT=$(BUILD)/final.odb CORNER=$* CELL_LIBS="$(call corner_libs,$*)" MACRO_LIBS="$(MACRO_LIBS)" \
+	SDC=$(HANDOFF)/views_func.sdc SPEF=$(HANDOFF)/$(DESIGN)_$*.spef LIBERTY=$(HANDOFF)/$(DESIGN)_$*.lib \
+	$(OPENROAD) flow/handoff_corner.tcl > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
+
+$(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(HANDOFF)/$(DESIGN)_slow.spef constraints/todi_itdb_%.sdc
+	@INPUT=$(BUILD)/final.odb CELL_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" \
+	SPEF=$(HANDOFF)/$(DESIGN)_slow.spef SDC=constraints/todi_itdb_$*.sdc RESULT=$@ \
+	$(OPENROAD) flow/handoff_mode.tcl > $(LOGS)/handoff_$*_sdc.log 2>&1 || (tail -20 $(LOGS)/handoff_$*_sdc.log; exit 1)
+
+.PHONY: handoff
+handoff: $(HANDOFF_VIEWS)
 
 # ----------------------------------------------------------------------------
 # Checks run in continuous integration

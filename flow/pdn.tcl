@@ -28,19 +28,14 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpi
 # floorplan keeps between macros (5.4 um at least) is crossed by both nets
 add_pdn_stripe -grid core -layer M9 -width 1.0 -spacing 1.7 -pitch 5.4 -offset 1.6
 
-# A stack from a rail to M9 cannot pass an M8 strap, so each M8 strap is
-# narrow and centred on a rail of its own net. That rail joins it directly,
-# and the stacks of the rails beside it pass clear.
-add_pdn_stripe -grid core -layer M8 -width 0.36 -spacing 2.61 -pitch 10.8 -offset 5.4
-
-# M3 to M7 carry signals only, so the rails reach M9 by stacked vias. A wider
-# cut pitch than pdngen's own keeps the V6 and V8 arrays within the deck's
-# spacing. Two columns of cuts keep each stack narrow, so that it takes few
-# vertical signal tracks.
+# The rails reach M9 by stacked vias, since M3 to M7 carry signals only. M8
+# carries no strap: a strap joined to the rail under it puts a via array
+# along its whole length, a wall on every layer from M3 to M7 that no
+# vertical route can cross. A wider cut pitch than pdngen's own keeps the
+# V6 and V8 arrays within the deck's spacing, and two columns of cuts keep
+# each stack narrow, so that it takes few vertical signal tracks.
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch {0.114 0.114} -max_columns 2
-add_pdn_connect -grid core -layers {M2 M8} -cut_pitch {0.114 0.114}
-add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
 # ----------------------------------------------------------------------------
 # Macro grid

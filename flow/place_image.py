@@ -1,5 +1,5 @@
 # ============================================================================
-# place_image.py  Small PNG of cell density, macros and pins
+# place_image.py  Small PNG of cells, wires, macros and pins
 # ============================================================================
 
 import os
@@ -36,6 +36,8 @@ def pixels(box):
 
 pixel_area = (1 / scale) ** 2
 for inst in block.getInsts():
+    if inst.getMaster().getName().startswith("FILLER"):
+        continue
     box = inst.getBBox()
     x0, x1, y0, y1 = pixels(box)
     if inst.getMaster().isBlock():
@@ -57,6 +59,35 @@ for bterm in block.getBTerms():
         x0, x1, y0, y1 = pixels(pin.getBBox())
         pins.update((x, y) for x in range(x0, x1 + 1) for y in range(y0, y1 + 1))
 
+# Signal wire length per pixel, on a routed database
+wiring = [[0.0] * WIDTH for _ in range(height)]
+if os.environ.get("WIRES") == "1":
+    decoder = odb.dbWireDecoder()
+    ends = (odb.dbWireDecoder.PATH, odb.dbWireDecoder.JUNCTION,
+            odb.dbWireDecoder.SHORT, odb.dbWireDecoder.VWIRE)
+    for net in block.getNets():
+        if net.getSigType() in ("POWER", "GROUND") or net.getWire() is None:
+            continue
+        decoder.begin(net.getWire())
+        previous = None
+        while True:
+            operation = decoder.next()
+            if operation == odb.dbWireDecoder.END_DECODE:
+                break
+            if operation in ends:
+                previous = None
+            elif operation in (odb.dbWireDecoder.POINT, odb.dbWireDecoder.POINT_EXT):
+                point = decoder.getPoint()[:2]
+                if previous is not None:
+                    steps = max(1, int(max(abs(point[0] - previous[0]), abs(point[1] - previous[1])) * scale))
+                    length = (abs(point[0] - previous[0]) + abs(point[1] - previous[1])) * scale / steps
+                    for step in range(steps + 1):
+                        x = int((previous[0] + (point[0] - previous[0]) * step / steps - die.xMin()) * scale)
+                        y = int((previous[1] + (point[1] - previous[1]) * step / steps - die.yMin()) * scale)
+                        if 0 <= x < WIDTH and 0 <= y < height:
+                            wiring[y][x] += length
+                previous = point
+
 # ----------------------------------------------------------------------------
 # PNG
 # ----------------------------------------------------------------------------
@@ -69,6 +100,10 @@ for y in reversed(range(height)):
             row += bytes((200, 30, 30))
         elif macros[y][x]:
             row += bytes((90, 90, 90))
+        elif wiring[y][x] > 0:
+            # Wire length in pixel widths, saturating at twelve
+            level = round(min(1.0, wiring[y][x] / 12) * 8) / 8
+            row += bytes((int(255 - 35 * level), int(235 - 120 * level), int(200 - 190 * level)))
         else:
             level = round(min(1.0, density[y][x]) * 8) / 8
             row += bytes((int(255 - 213 * level), int(255 - 163 * level), int(255 - 101 * level)))

@@ -200,6 +200,24 @@ for index, (domain, chain) in enumerate(slices):
                   f"({last[0] / dbu:7.2f}, {last[1] / dbu:7.2f})")
 
 # ----------------------------------------------------------------------------
+# Net names
+# ----------------------------------------------------------------------------
+
+# Synthesis names the constant-0 net after scan_out[0], the first port that it
+# tied. That net still feeds the macros' constant inputs, and write_verilog
+# would join it to the port of the same name, so it is renamed.
+for bterm in block.getBTerms():
+    net = block.findNet(bterm.getName())
+    if net is None or net == bterm.getNet():
+        continue
+    masters = {term.getInst().getMaster().getName()[:5] for term in net.getITerms()}
+    name = "constant_low" if "TIELO" in masters else "constant_high" if "TIEHI" in masters else "internal"
+    suffix = 0
+    while block.findNet(f"{name}_{suffix}") is not None:
+        suffix += 1
+    net.rename(f"{name}_{suffix}")
+
+# ----------------------------------------------------------------------------
 # Report and database
 # ----------------------------------------------------------------------------
 

@@ -1,0 +1,59 @@
+# ============================================================================
+# cts_repair.tcl  Setup and hold repair at both corners
+# ============================================================================
+
+source flow/load.tcl
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Constraints with the tree built
+# ----------------------------------------------------------------------------
+
+# Port budgets now count from the mean register arrival of each clock
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -placement
+
+puts "repair: before"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+repair_design
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+
+# Hold is repaired with scan_en free, so that the shift paths between
+# neighbouring scan flops get their hold buffers too
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+
+global_connect
+
+# ----------------------------------------------------------------------------
+# Legalization
+# ----------------------------------------------------------------------------
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+estimate_parasitics -placement
+write_db $::env(RESULT)
+
+puts "repair: after"
+report_worst_slack -max
+report_worst_slack -min
+report_tns
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+source flow/report_timing.tcl

@@ -1,0 +1,15 @@
+# ============================================================================
+# extract.tcl  Parasitics of the routed database
+# ============================================================================
+
+read_db $::env(INPUT)
+
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+define_corners $::env(CORNER)
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner $::env(CORNER) $lib
+}
+
+# The kit has one set of extraction rules, which serves both corners
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(SPEF)

@@ -1,0 +1,114 @@
+# ============================================================================
+# global_route.tcl  Global routing, congestion and antennas
+# ============================================================================
+
+source flow/load.tcl
+
+set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
+set_global_routing_layer_adjustment M2-M7 0.25
+
+# The macro pins lie on M4 along one edge of each macro, so M2 and M3 in
+# front of them take an extra share of the capacity out
+set_global_routing_layer_adjustment M2 0.45
+set_global_routing_layer_adjustment M3 0.35
+
+# ----------------------------------------------------------------------------
+# Global route
+# ----------------------------------------------------------------------------
+
+file delete $::env(REPORT_DIR)/congestion.rpt
+global_route -congestion_iterations 100 \
+  -congestion_report_file $::env(REPORT_DIR)/congestion.rpt -verbose
+
+# ----------------------------------------------------------------------------
+# Antennas
+# ----------------------------------------------------------------------------
+
+# The technology LEF holds no antenna rule, so the check is expected to be
+# empty. A jumper repair runs only where it finds something.
+set antenna_violations [check_antennas]
+if {$antenna_violations > 0} {
+  repair_antennas -jumper_only -iterations 5
+  check_antennas
+}
+
+write_db $::env(RESULT)
+
+# ----------------------------------------------------------------------------
+# Congestion by region
+# ----------------------------------------------------------------------------
+
+# The overflow left in the congestion report is summed in front of each
+# macro's pin edge and along the east edge of the north band, where the node
+# port's pins are. The routing heat map cannot be dumped without the GUI.
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set die   [$block getDieArea]
+set regions {}
+set north_band 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set box [$inst getBBox]
+  set pin [[$inst findITerm clk] getBBox]
+  set y0 [expr {[$box yMin] / double($dbu)}]
+  set y1 [expr {[$box yMax] / double($dbu)}]
+  if {[$pin xMin] - [$box xMin] < [$box xMax] - [$pin xMax]} {
+    set x1 [expr {[$box xMin] / double($dbu)}]
+    set x0 [expr {$x1 - 5}]
+  } else {
+    set x0 [expr {[$box xMax] / double($dbu)}]
+    set x1 [expr {$x0 + 5}]
+  }
+  lappend regions [list "[$inst getName] pins" $x0 $y0 $x1 $y1]
+  set north_band [expr {max($north_band, $y1)}]
+}
+set die_x1 [expr {[$die xMax] / double($dbu)}]
+set die_y1 [expr {[$die yMax] / double($dbu)}]
+lappend regions [list "north band, east edge" [expr {$die_x1 - 10}] $north_band $die_x1 $die_y1]
+lappend regions [list "whole die" 0 0 $die_x1 $die_y1]
+
+set tiles {}
+if {[file exists $::env(REPORT_DIR)/congestion.rpt]} {
+  set stream [open $::env(REPORT_DIR)/congestion.rpt r]
+  set text [read $stream]
+  close $stream
+  foreach {match overflow x0 y0 x1 y1} [regexp -all -inline \
+      {overflow:(\d+)\s+bbox = \(([\d.]+), ([\d.]+)\) - \(([\d.]+), ([\d.]+)\)} $text] {
+    lappend tiles [list $x0 $y0 $x1 $y1 $overflow]
+  }
+}
+
+set report [open $::env(REPORT_DIR)/congestion_regions.txt w]
+puts $report [format "%-50s %10s %10s %12s" region "gcells over" "overflow" "max a gcell"]
+foreach region $regions {
+  lassign $region name x0 y0 x1 y1
+  set count 0
+  set total 0.0
+  set worst 0.0
+  foreach tile $tiles {
+    lassign $tile tx0 ty0 tx1 ty1
+    set value [lindex $tile end]
+    if {$tx1 <= $x0 || $tx0 >= $x1 || $ty1 <= $y0 || $ty0 >= $y1} {
+      continue
+    }
+    incr count
+    set total [expr {$total + $value}]
+    set worst [expr {max($worst, $value)}]
+  }
+  puts $report [format "%-50s %10d %10d %12d" $name $count [expr {int($total)}] [expr {int($worst)}]]
+}
+close $report
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+set_wire_rc -clock -layer M5
+estimate_parasitics -global_routing
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+
+source flow/report_timing.tcl

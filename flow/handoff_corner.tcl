@@ -1,0 +1,35 @@
+# ============================================================================
+# handoff_corner.tcl  Parasitics and timing model of one corner
+# ============================================================================
+
+read_db $::env(INPUT)
+
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+# One corner a session, since a second corner loaded beside it mixes the
+# clock-to-output of the two in the model
+set corner $::env(CORNER)
+define_corners $corner
+foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
+  read_liberty -corner $corner $lib
+}
+
+# ----------------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------------
+
+extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+write_spef $::env(SPEF)
+
+# ----------------------------------------------------------------------------
+# Timing model
+# ----------------------------------------------------------------------------
+
+# The constraints have no driving cell on the ports, which would otherwise be
+# counted into every arc of the model. The SPEF is read again after them,
+# because a load set later is timed wrongly until then.
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+read_spef -corner $corner $::env(SPEF)
+
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(LIBERTY)
