@@ -89,8 +89,7 @@
   "flow": {
     "config": "flow/flow.mk",
     "sdc": [
-      "constraints/todi_itdb_func.sdc",
-      "constraints/todi_itdb_shift.sdc"
+      "constraints/todi_itdb_func.sdc"
     ]
   },
   "goal": {

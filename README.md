@@ -16,31 +16,47 @@ the channel between them, and the hash lanes and node port in the north band.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the protocol models and the flow through
-placement are in place; clock tree, routing and the full sign-off run are the open work. Every
-known miss is listed in `signoff/pending`.
+The block is not signed off. The RTL, the testbench, the protocol models, the
+constraints and the flow through placement and clock tree are in place, and
+the function checks of the sign-off command pass. Routing, GDS and the full
+sign-off run are the open work. Every known miss is listed in
+`signoff/pending`.
 
-The table compares the targets with the measured results. Figures come from commit `49db05c`
-unless the run says otherwise.
+The table compares the targets with the measured results. Each figure names
+the run or command that gave it; flow runs are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +105 ps placed, ideal clocks | `make place` (place_second) |
-| Hold at FF | >= 0 | not yet measured | |
-| AXI4-Lite clock | 2.5 ns, divided, synchronous | +553 ps placed, ideal clocks | `make place` (place_second) |
-| Shared-line interval (runs of four, hits) | <= 8 cycles | 5.97 | bench `test=workload` |
-| Unshared-line interval (hits) | <= 24 cycles | 24.00 | bench `test=unshared` |
-| Hit latency without contention | <= 8 cycles | 8 | bench `test=workload` |
-| Withheld cells in the netlist | none | none (synthesis and placement) | `make place` audit |
-| SLVT share of instances | <= 28% | 0% | `make place` audit |
-| Outline and utilization | 1:2, 48% | 142.1 x 283.0 um core, 48.7% | `make floorplan` |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +105 ps placed (ideal clocks); +31 ps after the clock tree and repair | place_second; cts_first |
+| Hold at FF | >= 0 | +7.7 ps after the clock tree and repair, before routing | cts_first |
+| AXI4-Lite clock | 2.5 ns, divided, synchronous | +553 ps placed (ideal clocks) | place_second |
+| Shared-line interval (runs of four, hits) | <= 8 cycles | 5.97 | `make bench`, run `test=workload` |
+| Unshared-line interval (hits) | <= 24 cycles | 24.00 | `make bench`, run `test=unshared` |
+| Hit latency without contention | <= 8 cycles | 8 | `make bench`, run `test=workload` |
+| Withheld cells in the netlist | none | none at synthesis and placement | place_second audit |
+| SLVT share of instances | <= 28% | 0% | place_second audit |
+| Outline and utilization | 1:2, 48% | 142.1 x 283.0 um core, 48.7% | place_second floorplan |
 | Pin edges | drain W, line and node E, keystream N, AXI and clocks S | as required | `make check-floorplan` |
-| Routing layers | signals M1 to M7, grid M8 and M9 | signals M2 to M7 | `make check-floorplan` |
+| Routing layers | signals M1 to M7, grid M8 and M9 | signals M2 to M7, grid on M1, M2 and M9 | `make check-floorplan` |
 | Static IR drop per rail | <= 3% | not yet measured | |
 
-The synthesized netlist has 78,950 cells and 15,006 flops (run place_second), well above the
-50,000-instance estimate of the plan. Two hash lanes are kept (`NUM_MULTIPLIERS = 2`), because
-the throughput targets are set for two lanes and one lane gives half the rate.
+The sign-off function checks (`signoff run --only lock,design,bench,mutants,goals`) pass
+at commit of this README: all twelve bench runs, 26 of 30 mutants caught over
+all modules and 19 of 20 in control logic, and the three throughput and
+latency goals. Coverage, gate-level simulation, equivalence, timing with
+extracted parasitics, the layout and deck checks have not been run yet,
+because no routed database exists.
+
+The synthesized netlist has 78,950 cells and 15,006 flops (run
+place_second), well above the 50,000-instance estimate of the plan. Two hash
+lanes are kept (`NUM_MULTIPLIERS = 2`), because the throughput targets are
+set for two lanes and one lane gives half the rate (11.81 and 48.00 cycles in
+`tests/run_one_lane.sh`).
+
+The supply grid has rails on M1 and M2 and straps on M9, without the M8
+straps of the plan: a strap joined to the rail under it put a via array
+along its whole length that blocked every vertical track (run record
+`runs/route_pdn_walls.rst`). M8 carries no signal.
 
 ## Use
 
@@ -51,8 +67,9 @@ is signed off, and none has yet.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, `signoff run --only lock,design,bench`, the four-state reset check, synthesis and the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: lint, `signoff run --only lock,design,bench,mutants,goals`, the four-state reset check, synthesis and the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, supply grid, placement and scan stitching |
+| `make cts` | Clock trees and timing repair at both corners |
 | `make model` | The two Murphi models of the counter-tree protocol (needs the rumur package; outside CI) |
 | `make xcheck` | Four-state reset check in Icarus |
 | `make scan-shift-check` | Shift simulation through all sixteen scan chains of the placed netlist |
