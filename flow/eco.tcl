@@ -20,7 +20,6 @@ read_sdc $::env(SDC)
 # ----------------------------------------------------------------------------
 
 proc violations {} {
-  sta::check_slew_limits_preamble
   set setup [sta::time_sta_ui [sta::worst_slack_cmd max]]
   unset_case_analysis [get_ports scan_en]
   set hold [sta::time_sta_ui [sta::worst_slack_cmd min]]
@@ -92,10 +91,7 @@ if {$repair} {
   puts "eco: $touched nets to route again"
 
   global_route -end_incremental
-  lassign [split $::env(SIGNAL_LAYERS) -] bottom_layer top_layer
   detailed_route \
-    -bottom_routing_layer $bottom_layer \
-    -top_routing_layer $top_layer \
     -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
     -droute_end_iter 64 \
     -verbose 1

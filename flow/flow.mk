@@ -75,8 +75,10 @@ CLOCK_LAYERS    := M5-M6
 SETUP_MARGIN_PS := 10
 HOLD_MARGIN_PS  := 10
 
-# Engineering change: 1 repairs what the routed database still misses
-ECO_REPAIR      := 1
+# Engineering change. With 0 the stage times the routed database and
+# reports what it misses; with 1 it also repairs that by incremental
+# placement and routing, which costs a second detailed route.
+ECO_REPAIR      := 0
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -339,7 +341,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/final.sha
 $(KLAYOUT_TECH): $(PLATFORM_DIR)/KLayout/asap7.lyt $(LEFS)
 	@$(PYTHON) $(FLOW_HOME)/util/generate_klayout_tech.py \
 	  --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
-	  --lef-files $(LEFS) --reference-dir $(BUILD) --use-relative-paths > /dev/null
+	  --lef-files $(LEFS) --reference-dir $(BUILD) > /dev/null
 
 # The SRAMs have no layout and stay empty cells
 $(BUILD)/final.gds: $(BUILD)/final.def $(KLAYOUT_TECH) $(GDS_FILES)

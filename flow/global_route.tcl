@@ -5,12 +5,11 @@
 source flow/load.tcl
 
 set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
-set_global_routing_layer_adjustment M2-M7 0.25
 
-# The macro pins lie on M4 along one edge of each macro, so M2 and M3 in
-# front of them take an extra share of the capacity out
-set_global_routing_layer_adjustment M2 0.45
-set_global_routing_layer_adjustment M3 0.35
+# A reserve of 15% on every layer. The platform's 25%, and more on M2 and M3
+# for the macro pins, left overflow at the node port pins and the drain port
+# pins that did not clear.
+set_global_routing_layer_adjustment M2-M7 0.15
 
 # ----------------------------------------------------------------------------
 # Global route

@@ -5,9 +5,9 @@ Flow runs
 1. Runs
 =======
 
-Each row is one run of the flow on the block, at SS with ideal clocks, 40 ps
-of setup uncertainty and the 5% (10% on the SRAMs) derates of the functional
-constraints. Slack is in ps. Overflow is that of global placement. Area is
+Each row is one run of the flow on the block, with 40 ps of setup
+uncertainty and the 5% (10% on the SRAMs) derates of the functional
+constraints. Slack is in ps. Area is
 the standard-cell area, taps included. The runs before the full RTL used a
 stand-in top with the full port list and the eight macros, and their figures
 are not carried here.
@@ -21,14 +21,27 @@ place_abc_buffers  global place  stopped    stopped   n/a    not reached  n/a  n
 place_scan_enable  placement     -2,182.8   -5,318.4  +19.5  0.099        n/a  11,820.0
 place_first        placement     +62.0      0         +20.0  0.099        n/a  11,924.6
 place_second       placement     +105.2     0         +19.5  0.099        n/a  11,908.7
+cts_first          clock tree    +31.3      0         +7.7   n/a          n/a  13,183.3
+route_first        global route  stopped    stopped   n/a    78,948       n/a  13,183.3
+route_second       global route  stopped    stopped   n/a    2,687        n/a  13,183.3
+route_third        global route  +33.1      0         -3.9   0            n/a  13,183.3
 =================  ============  =========  ========  =====  ===========  ===  ========
 
-Hold is read before the clock tree and means little. No run has been routed,
-so no DRC count exists yet. place_second differs from place_first only in the
+place_second differs from place_first only in the
 RTL, whose node_req_write register gained its reset. Its worst clk path runs
 from the head of the group queue in u_leaf_cam to the group_leaf register
 (+105.2 ps). The root counter increments follow at +126 ps, mapped as a
 ripple of AND gates.
+
+Up to placement, runs are timed at SS with ideal clocks, overflow is that
+of global placement, and hold means little. From
+the clock tree on, both corners are loaded (SS and FF), clocks are
+propagated, and hold is read in functional mode. Overflow is that of global
+routing from the clock tree on; the two stopped runs give the overflow of a
+probe with two iterations. route_first and route_second were stopped, and
+the grid and the layer reserve changed (records below). The placement,
+clock tree and repair were run again on the new grid with the same
+figures.
 
 2. Records
 ==========
@@ -40,3 +53,8 @@ flow.
 - ``place_abc_buffers.rst``: synthesis buffers removed ahead of global
   placement.
 - ``place_scan_enable.rst``: scan_en buffered while free of its case analysis.
+- ``cts_axi_chain.rst``: axi_clk tree delayed to the clk tree at FF, and the
+  early branch of the SRAM clock pins.
+- ``route_pdn_walls.rst``: via walls under the M8 straps, and the grid
+  without M8.
+- ``route_adjustment.rst``: a 15% capacity reserve on every routing layer.
