@@ -11,5 +11,6 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
 }
 
 # The kit has one set of extraction rules, which serves both corners
+define_process_corner -ext_model_index 0 $::env(CORNER)
 extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
 write_spef $::env(SPEF)

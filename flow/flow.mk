@@ -330,7 +330,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/final.sha
 	RESULT_VERILOG=$(BUILD)/final.v \
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 	@INPUT=$(BUILD)/final.odb IMAGE=$(REPORTS)/layout.png WIRES=1 \
-	$(OPENROAD_PY) flow/place_image.py > $(LOGS)/layout_image.log 2>&1
+	$(OPENROAD_PY) flow/place_image.py > $(LOGS)/layout_image.log 2>&1 || tail -5 $(LOGS)/layout_image.log
 	@$(PYTHON) scripts/audit_cells.py --approved $(APPROVED) --dont-use $(DONT_USE) \
 	  $(addprefix --macro ,$(MACROS)) $(BUILD)/final.def > $(REPORTS)/final_audit.txt \
 	  || (cat $(REPORTS)/final_audit.txt; exit 1)

@@ -58,3 +58,9 @@ flow.
 - ``route_pdn_walls.rst``: via walls under the M8 straps, and the grid
   without M8.
 - ``route_adjustment.rst``: a 15% capacity reserve on every routing layer.
+- ``scan_constant_net.rst``: the constant net renamed after scan stitching.
+
+Excerpts of the stage reports are kept in ``reports/``: the clock insertion
+per clock and per SRAM pin, the slack summaries after the clock tree and
+after global routing, and the congestion of global routing by layer and at
+the macro pin edges and the node port edge.
