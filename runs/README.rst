@@ -41,7 +41,8 @@ routing from the clock tree on; the two stopped runs give the overflow of a
 probe with two iterations. route_first and route_second were stopped, and
 the grid and the layer reserve changed (records below). The placement,
 clock tree and repair were run again on the new grid with the same
-figures.
+figures. Detailed routing of route_third left 49,164 markers after its
+first iteration and 19,518 after its second; no routed figure exists yet.
 
 2. Records
 ==========
