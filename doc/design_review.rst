@@ -50,8 +50,11 @@ not been run yet is marked so in the tables.
      - high
      - Each reset is registered in copies beside each edge's port registers,
        and the outputs come from flops (two stages per copy since R1).
-     - ``make place`` (run ``place_second``), ``+test=reset_mid``,
-       ``+test=reset_min``
+     - ``make place`` (run ``place_second``), timing of every reset-gated
+       output on the clock-tree database (run ``cts_first``, record
+       ``runs/synth_reset_copies.rst``), ``+test=reset_mid``,
+       ``+test=reset_min``. Synthesis merged the copies into one pair, which
+       still meets (worst register ``line_valid_reg``, +219.9 ps).
    * - 5
      - With one lane, the leaf result waits in the lane for the pad of a
        missing level-1 node whose check needs the same lane, and the walk
@@ -90,13 +93,18 @@ not been run yet is marked so in the tables.
      - Node port pins on the east edge of the north band, buses entering the
        channel from its north end.
      - ``make check-floorplan`` (pin sides), placement overflow in
-       ``place_second``, global routing overflow (not yet run)
+       ``place_second``, global routing overflow of run ``route_third`` (0
+       in front of every macro pin edge and along the east edge of the north
+       band, ``runs/reports/route_congestion_regions.txt``)
    * - 10
      - Trees matched at SS leave ``axi_clk`` about 19 ps early at FF, and
        about 150 crossing bits miss hold by 15 to 20 ps.
      - medium
      - Trees matched at the fast corner, hold buffers budgeted on those bits.
-     - Hold at FF in ``func`` after the clock tree (not yet run)
+     - Hold at FF in ``func`` after the clock tree (run ``cts_first``,
+       +7.7 ps, with ``axi_clk`` matched to ``clk`` within 4.2 ps at FF,
+       ``runs/cts_axi_chain.rst``), the clock report of ``make signoff``,
+       and the ``slack`` check of the full sign-off run
    * - 11
      - In shift mode the divided ``axi_clk`` is 20 ns, over the 10 ns shift
        period.

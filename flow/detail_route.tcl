@@ -12,6 +12,7 @@ set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
 
 detailed_route \
   -output_drc $::env(REPORT_DIR)/route_drc.rpt \
+  -drc_report_iter_step 1 \
   -droute_end_iter 64 \
   -verbose 1
 
