@@ -1,6 +1,9 @@
 # ============================================================================
-# checks.mk  Scan shift and four-state reset checks
+# checks.mk  Own sign-off checks and the full sign-off run
 # ============================================================================
+
+# The own checks build nothing, so that each can be pointed at any database.
+# An input that is missing fails the check.
 
 # ----------------------------------------------------------------------------
 # Scan shift through every chain
@@ -11,10 +14,10 @@ SCAN_WORK       := $(BUILD)/scan_shift
 SCAN_MARGIN     := 64
 
 .PHONY: scan-shift-check
-scan-shift-check: $(SCAN_DB)
+scan-shift-check:
 	@mkdir -p $(REPORTS)
 	@$(PYTHON) scripts/scan_shift_check.py --db $(SCAN_DB) --work $(SCAN_WORK) \
-	  --chains $(SCAN_CHAINS) --margin $(SCAN_MARGIN) --platform $(PLATFORM_DIR) \
+	  --chains $(SCAN_CHAINS) --margin $(SCAN_MARGIN) --platform $(PLATFORM_DIR) --sdc $(SDC_SHIFT) \
 	  > $(REPORTS)/scan_shift.txt 2>&1; status=$$?; \
 	  cat $(REPORTS)/scan_shift.txt; exit $$status
 
@@ -27,3 +30,174 @@ XCHECK_WORK     := $(BUILD)/xcheck
 .PHONY: xcheck
 xcheck:
 	@scripts/xcheck.sh . $(XCHECK_WORK)
+
+# ----------------------------------------------------------------------------
+# Cells of the routed netlist
+# ----------------------------------------------------------------------------
+
+AUDIT_DESIGN    ?= $(BUILD)/final.def
+
+.PHONY: cell-audit
+cell-audit:
+	@mkdir -p $(REPORTS)
+	@$(PYTHON) scripts/audit_cells.py --approved $(APPROVED) --dont-use $(DONT_USE) \
+	  $(addprefix --macro ,$(MACROS)) $(AUDIT_DESIGN) > $(REPORTS)/cell_audit.txt 2>&1; status=$$?; \
+	  cat $(REPORTS)/cell_audit.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Outline, utilization, pins and layers of the final database
+# ----------------------------------------------------------------------------
+
+FINAL_DB        ?= $(BUILD)/final.odb
+
+.PHONY: final-floorplan
+final-floorplan:
+	@mkdir -p $(REPORTS)
+	@$(OPENROAD_PY) scripts/check_floorplan.py --floorplan $(BUILD)/1_floorplan.odb --final $(FINAL_DB) \
+	  --utilization $(CORE_UTILIZATION) --aspect-ratio $(ASPECT_RATIO) \
+	  --scan-chains $(SCAN_CHAINS) --signal-layers $(SIGNAL_LAYERS) \
+	  > $(REPORTS)/final_floorplan.txt 2>&1; status=$$?; \
+	  grep -v -e '^OpenROAD' -e '^Features' -e '^This program' -e '^Components' -e 'ORD-0030' \
+	    $(REPORTS)/final_floorplan.txt; exit $$status
+
+# ----------------------------------------------------------------------------
+# Clock trees of the routed database
+# ----------------------------------------------------------------------------
+
+CLOCK_DB        ?= $(FINAL_DB)
+CLOCK_SPEF_SLOW ?= $(HANDOFF)/$(DESIGN)_slow.spef
+CLOCK_SPEF_FAST ?= $(HANDOFF)/$(DESIGN)_fast.spef
+# placement or global_routing, only where no SPEF is given
+CLOCK_ESTIMATE  ?=
+
+# The two trees are matched at the fast corner, and the macro clock pins lead
+# the registers by about 60 ps (about 35 ps at FF). No figure is set for the
+# match, so it is held to half of the 19 ps mismatch that broke hold on the
+# crossing bits, and "about" is read as 15 ps either way.
+CLOCK_MATCH_PS          := 10
+MACRO_LEAD_SLOW_PS      := 60
+MACRO_LEAD_FAST_PS      := 35
+MACRO_LEAD_TOLERANCE_PS := 15
+
+# Each corner is timed in a session of its own, because the latencies of a
+# second corner loaded beside it would be mixed with the first.
+.PHONY: clock-report
+clock-report:
+	@mkdir -p $(REPORTS) $(LOGS)
+	@status=0; \
+	for corner in slow fast; do \
+	  if [ $$corner = slow ]; then \
+	    libs="$(SLOW_LIBS)"; spef="$(CLOCK_SPEF_SLOW)"; lead=$(MACRO_LEAD_SLOW_PS); \
+	  else \
+	    libs="$(FAST_LIBS)"; spef="$(CLOCK_SPEF_FAST)"; lead=$(MACRO_LEAD_FAST_PS); \
+	  fi; \
+	  rm -f $(REPORTS)/clock_$$corner.txt; \
+	  INPUT=$(CLOCK_DB) CORNER=$$corner CELL_LIBS="$$libs" MACRO_LIBS="$(MACRO_LIBS)" SDC=$(SDC_FUNC) \
+	  SPEF="$$spef" ESTIMATE="$(CLOCK_ESTIMATE)" CLOCK_MATCH_PS=$(CLOCK_MATCH_PS) \
+	  MACRO_LEAD_PS=$$lead MACRO_LEAD_TOLERANCE_PS=$(MACRO_LEAD_TOLERANCE_PS) \
+	  REPORT=$(REPORTS)/clock_$$corner.txt \
+	  $(OPENROAD) flow/clock_report.tcl > $(LOGS)/clock_$$corner.log 2>&1 || status=1; \
+	  if [ -f $(REPORTS)/clock_$$corner.txt ]; then \
+	    cat $(REPORTS)/clock_$$corner.txt; \
+	  else \
+	    tail -5 $(LOGS)/clock_$$corner.log; status=1; \
+	  fi; \
+	  echo; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "CLOCK PASS"; else echo "CLOCK FAIL"; exit 1; fi
+
+# ----------------------------------------------------------------------------
+# Full sign-off
+# ----------------------------------------------------------------------------
+
+OWN_CHECKS      := scan_shift=scan-shift-check xcheck=xcheck cell_audit=cell-audit \
+                   final_floorplan=final-floorplan clock_report=clock-report
+OWN_REPORT      := $(REPORTS)/own_checks.txt
+SIGNOFF_OUT     := build/signoff/full
+SIGNOFF_PENDING := signoff/pending
+
+# A failed own check is excused only by a row of signoff/pending under its
+# own key, which has no colon. A check passes only when it exits with 0 and
+# its last line is its PASS line, so a crash never reads as a pass.
+.PHONY: signoff
+signoff: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds \
+         $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN)_fast.spef
+	@mkdir -p $(REPORTS) $(LOGS)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
+	signoff_status=$$?; \
+	verdict=$$(grep '^SIGNOFF ' $(LOGS)/signoff.log | tail -1); \
+	echo "$${verdict:-no verdict} (exit $$signoff_status, $(LOGS)/signoff.log)"; \
+	case "$$verdict" in \
+	  "SIGNOFF PASS"*|"SIGNOFF OPEN"*) [ $$signoff_status -eq 0 ] || status=1 ;; \
+	  *) status=1 ;; \
+	esac; \
+	: > $(OWN_REPORT); \
+	for pair in $(OWN_CHECKS); do \
+	  key=$${pair%%=*}; target=$${pair#*=}; log=$(LOGS)/own_$$key.log; \
+	  $(MAKE) --no-print-directory $$target SCAN_DB=$(BUILD)/final.odb AUDIT_DESIGN=$(BUILD)/final.def \
+	    FINAL_DB=$(BUILD)/final.odb CLOCK_DB=$(BUILD)/final.odb \
+	    CLOCK_SPEF_SLOW=$(HANDOFF)/$(DESIGN)_slow.spef CLOCK_SPEF_FAST=$(HANDOFF)/$(DESIGN)_fast.spef \
+	    > $$log 2>&1; check_status=$$?; \
+	  last=$$(grep -v -e '^\s*$$' -e '^make' $$log | tail -1); \
+	  pending=$$(grep -E "^$$key[[:space:]]+[^[:space:]]" $(SIGNOFF_PENDING) | head -1); \
+	  if [ $$check_status -eq 0 ] && echo "$$last" | grep -q '^[A-Z]* PASS$$'; then \
+	    echo "PASS     $$key  ($$log)$${pending:+, its row in $(SIGNOFF_PENDING) is to be removed}" >> $(OWN_REPORT); \
+	  elif [ -n "$$pending" ]; then \
+	    echo "PENDING  $$key  $$(echo "$$pending" | sed -E 's/^[^[:space:]]+[[:space:]]+//')" >> $(OWN_REPORT); \
+	  else \
+	    echo "FAIL     $$key  $${last:-no output} ($$log)" >> $(OWN_REPORT); status=1; \
+	  fi; \
+	done; \
+	if grep -q -E '^[^#]*-clock_path' $(SDC_FUNC) $(SDC_SHIFT); then \
+	  echo "FAIL     clock_slew  the constraints limit clock-path slew, which no own check measures" >> $(OWN_REPORT); \
+	  status=1; \
+	else \
+	  echo "N/A      clock_slew  the constraints set no set_max_transition -clock_path" >> $(OWN_REPORT); \
+	fi; \
+	cat $(OWN_REPORT); \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Tests of the own checks
+# ----------------------------------------------------------------------------
+
+OWN_TEST        := $(TEST_BUILD)/own
+
+# Each bad input must make its check fail, for the reason that it plants.
+# The floorplan and clock cases need the final database and its SPEFs.
+.PHONY: test-own-checks
+test-own-checks:
+	@rm -rf $(OWN_TEST)
+	@mkdir -p $(OWN_TEST)/cells $(OWN_TEST)/rtl $(OWN_TEST)/clock
+
+	! $(PYTHON) scripts/scan_shift_check.py --netlist $(TEST_CASES)/scan/crossed_chains.v \
+	  --work $(OWN_TEST)/scan --sdc $(TEST_CASES)/scan/shift_20ns.sdc --chains $(SCAN_CHAINS) \
+	  --margin 8 --platform $(PLATFORM_DIR) > $(OWN_TEST)/scan.log 2>&1
+	grep 'SCAN FAIL: chain 3 starts from scan_in\[4\]' $(OWN_TEST)/scan.log
+	grep 'SCAN FAIL: clk shifts at 10.000 ns, not the constrained 20.000 ns' $(OWN_TEST)/scan.log
+
+	cp -r rtl macros design.json $(OWN_TEST)/rtl
+	patch -s -p1 -d $(OWN_TEST)/rtl < $(TEST_CASES)/xcheck/irq_without_reset.patch
+	! scripts/xcheck.sh $(OWN_TEST)/rtl $(OWN_TEST)/xcheck > $(OWN_TEST)/xcheck.log 2>&1
+	grep 'XCHECK FAIL: irq unknown' $(OWN_TEST)/xcheck.log
+
+	$(PYTHON) scripts/approved_cells.py --approved $(OWN_TEST)/cells/approved.txt \
+	  --dont-use $(OWN_TEST)/cells/dont_use.txt $(TEST_CASES)/cells/mixed.lib
+	! $(PYTHON) scripts/audit_cells.py --approved $(OWN_TEST)/cells/approved.txt \
+	  --dont-use $(OWN_TEST)/cells/dont_use.txt $(TEST_CASES)/cells/slvt_beside_fill.def \
+	  > $(OWN_TEST)/audit.log 2>&1
+	grep 'FAIL SLVT share 30.0% is over 28%' $(OWN_TEST)/audit.log
+
+	INPUT=$(FINAL_DB) RESULT=$(OWN_TEST)/moved_pin.odb \
+	  $(OPENROAD_PY) $(TEST_CASES)/floorplan/move_pin.py > $(OWN_TEST)/move_pin.log 2>&1
+	! $(OPENROAD_PY) scripts/check_floorplan.py --final $(OWN_TEST)/moved_pin.odb \
+	  --utilization $(CORE_UTILIZATION) --aspect-ratio $(ASPECT_RATIO) \
+	  --scan-chains $(SCAN_CHAINS) --signal-layers $(SIGNAL_LAYERS) > $(OWN_TEST)/floorplan.log 2>&1
+	grep "FAIL 1 pins off their edge or band, such as \['drain_valid'\]" $(OWN_TEST)/floorplan.log
+
+	! $(MAKE) --no-print-directory clock-report CLOCK_MATCH_PS=0.1 MACRO_LEAD_TOLERANCE_PS=0.1 \
+	  REPORTS=$(OWN_TEST)/clock LOGS=$(OWN_TEST)/clock > $(OWN_TEST)/clock.log 2>&1
+	grep 'CLOCK FAIL: axi_clk mean lies' $(OWN_TEST)/clock.log
+	grep 'CLOCK FAIL: .* leads by' $(OWN_TEST)/clock.log
+	@echo "test-own-checks: every bad input failed its check"

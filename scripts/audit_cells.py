@@ -11,7 +11,9 @@ import sys
 
 MAX_SLVT_SHARE = 0.28
 
-# Cells without logic, which the approved list does not cover
+# Cells without logic, which the approved list does not cover. They are
+# left out of the instance count, so that the SLVT share is one of the cells
+# that carry a function, whatever the fill of a routed block adds.
 PHYSICAL_CELL = re.compile(r"^(TAPCELL|FILLER|DECAP)\w*_ASAP7_75t_\w+$")
 
 STANDARD_CELL = re.compile(r"_ASAP7_75t_(L|R|SL|SRAM)$")
@@ -88,8 +90,14 @@ def main():
     counts = collections.Counter(masters)
     failures = []
     logic = collections.Counter()
+    left_out = collections.Counter()
     for master, count in sorted(counts.items()):
-        if master in options.macro or PHYSICAL_CELL.match(master):
+        if master in options.macro:
+            left_out["macros"] += count
+            continue
+        physical = PHYSICAL_CELL.match(master)
+        if physical:
+            left_out["taps" if physical.group(1) == "TAPCELL" else "fill and decap"] += count
             continue
         if master in withheld:
             failures.append(f"withheld cell {master} ({count} instances)")
@@ -104,19 +112,22 @@ def main():
     slvt_share = logic["SL"] / total
 
     print(f"audit_cells: {options.design}")
-    print(f"  {'instances':<12} {total:>8}")
+    print(f"  {'instances':<12} {total:>8}  standard cells with a function, clock tree and ties included")
+    left_out_text = ", ".join(f"{count} {kind}" for kind, count in sorted(left_out.items()))
+    print(f"  {'left out':<12} {left_out_text or 'nothing'}")
     for flavour in ("L", "R", "SL", "SRAM", "other"):
         if logic[flavour]:
             print(f"  {flavour:<12} {logic[flavour]:>8}  {100 * logic[flavour] / total:5.1f}%")
-    print(f"  {'SLVT share':<12} {100 * slvt_share:7.1f}%  (limit {100 * MAX_SLVT_SHARE:.0f}%)")
+    print(f"  {'SLVT share':<12} {100 * slvt_share:7.2f}%  (limit {100 * MAX_SLVT_SHARE:.0f}%)")
 
     if slvt_share > MAX_SLVT_SHARE:
         failures.append(f"SLVT share {100 * slvt_share:.1f}% is over {100 * MAX_SLVT_SHARE:.0f}%")
     for failure in failures:
         print(f"  FAIL {failure}")
     if failures:
+        print("AUDIT FAIL")
         sys.exit(1)
-    print("  PASS")
+    print("AUDIT PASS")
 
 
 if __name__ == "__main__":

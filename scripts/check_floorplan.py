@@ -197,6 +197,55 @@ def check_layers(block, tech, signal_layers):
 
 
 # ----------------------------------------------------------------------------
+# Final database
+# ----------------------------------------------------------------------------
+
+def check_outline(block, dbu):
+    die = block.getDieArea()
+    core = block.getCoreArea()
+    aspect = die.dy() / die.dx()
+    check(abs(aspect - ASPECT_RATIO) <= 0.02 * ASPECT_RATIO,
+          f"outline is {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, not twice as tall as wide")
+    print(f"  outline      die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um (height {aspect:.3f} "
+          f"times the width), core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um")
+
+
+# Fill is left out of the utilization, taps and macros count
+def report_utilization(block, dbu):
+    core = block.getCoreArea()
+    areas = {"cells": 0, "taps": 0, "macros": 0, "fill": 0}
+    for inst in block.getInsts():
+        master = inst.getMaster()
+        if master.isBlock():
+            kind = "macros"
+        elif master.getType() == "CORE_WELLTAP":
+            kind = "taps"
+        elif master.isFiller() or master.getName().startswith(("FILLER", "DECAP")):
+            kind = "fill"
+        else:
+            kind = "cells"
+        areas[kind] += master.getWidth() * master.getHeight() / dbu ** 2
+    used = areas["cells"] + areas["taps"] + areas["macros"]
+    utilization = 100 * used / (core.dx() * core.dy() / dbu ** 2)
+    check(areas["cells"] > 0, "the database holds no standard cell")
+    print(f"  utilization  {utilization:.1f}% of the core (cells {areas['cells']:.0f} um2, taps "
+          f"{areas['taps']:.0f} um2, macros {areas['macros']:.0f} um2; fill {areas['fill']:.0f} um2 left out)")
+
+
+# The routed wires are held to M7 by the sign-off routing check, so only the
+# router's own setting is read here
+def check_layer_setting(block, tech, signal_layers):
+    top = tech.findLayer(TOP_SIGNAL_LAYER).getRoutingLevel()
+    highest = signal_layers.split("-")[1]
+    check(tech.findLayer(highest).getRoutingLevel() <= top,
+          f"flow setting routes signals up to {highest}, above {TOP_SIGNAL_LAYER}")
+    level = block.getMaxRoutingLayer()
+    check(0 < level <= top, f"database allows signal routing up to level {level}")
+    print(f"  layers       flow setting {signal_layers}, router limit level {level} "
+          f"({TOP_SIGNAL_LAYER} is level {top})")
+
+
+# ----------------------------------------------------------------------------
 # Scan chains
 # ----------------------------------------------------------------------------
 
@@ -293,35 +342,49 @@ def check_chains(block):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--floorplan", required=True, help="database after the floorplan")
-    parser.add_argument("--placed", required=True, help="database after scan stitching or later")
+    parser.add_argument("--floorplan", help="database after the floorplan")
+    stage = parser.add_mutually_exclusive_group(required=True)
+    stage.add_argument("--placed", help="database after scan stitching or later")
+    stage.add_argument("--final", help="final routed database")
     parser.add_argument("--legalized", action="store_true", help="the placed database is legal")
     parser.add_argument("--utilization", type=float, required=True, help="flow setting, percent")
     parser.add_argument("--aspect-ratio", type=float, required=True, help="flow setting")
     parser.add_argument("--scan-chains", type=int, required=True, help="flow setting")
     parser.add_argument("--signal-layers", required=True, help="flow setting, such as M2-M7")
     options = parser.parse_args()
+    if options.placed and not options.floorplan:
+        parser.error("--placed needs --floorplan")
 
     print("check_floorplan:")
     check(options.utilization == UTILIZATION, f"flow sets {options.utilization}% utilization")
     check(options.aspect_ratio == ASPECT_RATIO, f"flow sets an aspect ratio of {options.aspect_ratio}")
     check(options.scan_chains == SCAN_CHAINS, f"flow sets {options.scan_chains} scan chains")
 
-    db, block = load(options.floorplan)
-    dbu = block.getDbUnitsPerMicron()
-    check_floorplan(block, dbu)
+    if options.floorplan:
+        db, block = load(options.floorplan)
+        check_floorplan(block, block.getDbUnitsPerMicron())
 
-    db, block = load(options.placed)
-    check_macros(block, dbu, options.legalized)
-    check_pins(block, dbu)
-    check_layers(block, db.getTech(), options.signal_layers)
-    check_chains(block)
+    if options.placed:
+        db, block = load(options.placed)
+        dbu = block.getDbUnitsPerMicron()
+        check_macros(block, dbu, options.legalized)
+        check_pins(block, dbu)
+        check_layers(block, db.getTech(), options.signal_layers)
+        check_chains(block)
+    else:
+        db, block = load(options.final)
+        dbu = block.getDbUnitsPerMicron()
+        check_outline(block, dbu)
+        report_utilization(block, dbu)
+        check_pins(block, dbu)
+        check_layer_setting(block, db.getTech(), options.signal_layers)
 
     for failure in failures:
         print(f"  FAIL {failure}")
     if failures:
+        print("FLOORPLAN FAIL")
         sys.exit(1)
-    print("  PASS")
+    print("FLOORPLAN PASS")
 
 
 main()

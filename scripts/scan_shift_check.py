@@ -320,14 +320,39 @@ def write_models(platform, cells, path):
 # Simulation
 # ----------------------------------------------------------------------------
 
+# Second top level that times both clocks of the harness
+CLOCK_PROBE = """\
+`timescale 1ns/1ps
+module scan_clock_probe;
+  realtime rise;
+  initial begin
+    @(posedge scan_shift_tb.clk);
+    rise = $realtime;
+    @(posedge scan_shift_tb.clk);
+    $display("PERIOD clk %0.3f", $realtime - rise);
+  end
+  initial begin
+    @(posedge scan_shift_tb.axi_clk);
+    @(posedge scan_shift_tb.axi_clk);
+    rise = $realtime;
+    @(posedge scan_shift_tb.axi_clk);
+    $display("PERIOD axi_clk %0.3f", $realtime - rise);
+  end
+endmodule
+"""
+
+
 def simulate(netlist_path, models, macros, harness, cycles, seed, work):
     for tool in ("iverilog", "vvp"):
         need_tool(tool)
     for path in [harness, *macros]:
         need_file(path)
+    probe = work / "scan_clock_probe.v"
+    probe.write_text(CLOCK_PROBE)
     image = work / "scan_shift.vvp"
-    compile_command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-o", str(image),
-                       str(harness), str(netlist_path), str(models), *map(str, macros)]
+    compile_command = ["iverilog", "-g2012", "-s", "scan_shift_tb", "-s", "scan_clock_probe",
+                       "-o", str(image), str(harness), str(probe), str(netlist_path), str(models),
+                       *map(str, macros)]
     result = subprocess.run(compile_command, capture_output=True, text=True)
     (work / "compile.log").write_text(result.stdout + result.stderr)
     if result.returncode != 0:
@@ -337,6 +362,7 @@ def simulate(netlist_path, models, macros, harness, cycles, seed, work):
                             capture_output=True, text=True)
     (work / "simulation.log").write_text(result.stdout + result.stderr)
     rows = []
+    periods = {}
     finished = False
     for line in result.stdout.splitlines():
         fields = line.split()
@@ -344,9 +370,34 @@ def simulate(netlist_path, models, macros, harness, cycles, seed, work):
             finished = True
         elif fields[:1] == ["STREAM"]:
             rows.append((fields[2], fields[3]))
+        elif fields[:1] == ["PERIOD"]:
+            periods[fields[1]] = float(fields[2])
     if result.returncode != 0 or not finished or len(rows) != cycles:
         fail(f"the simulation did not finish (see {work / 'simulation.log'})")
-    return rows
+    return rows, periods
+
+
+# ----------------------------------------------------------------------------
+# Shift clock
+# ----------------------------------------------------------------------------
+
+SDC_CLOCK = re.compile(r"^\s*create_clock\s+-name\s+(\w+)\s+-period\s+([\d.]+)", re.M)
+
+
+def check_shift_clock(periods, sdc, errors):
+    """Clock periods of the simulation against the shift constraints (ps)."""
+    need_file(sdc)
+    constrained = {name: float(period) / 1000 for name, period in SDC_CLOCK.findall(Path(sdc).read_text())}
+    for clock in CLOCK_PORTS:
+        if clock not in constrained:
+            fail(f"{sdc} creates no clock {clock}")
+        if clock not in periods:
+            fail(f"the simulation did not time {clock}")
+        print(f"shift clock {clock:<8} {periods[clock]:.3f} ns simulated, "
+              f"{constrained[clock]:.3f} ns in {Path(sdc).name}")
+        if abs(periods[clock] - constrained[clock]) > 0.001:
+            errors.append(f"{clock} shifts at {periods[clock]:.3f} ns, not the constrained "
+                          f"{constrained[clock]:.3f} ns")
 
 
 def bit_stream(rows, column, index):
@@ -390,6 +441,7 @@ def main():
     parser.add_argument("--margin", type=int, default=64, help="cycles checked beyond the longest chain")
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--harness", default="tests/scan/scan_shift_tb.sv")
+    parser.add_argument("--sdc", default="constraints/todi_itdb_shift.sdc", help="shift constraints")
     parser.add_argument("--macros", nargs="+", default=["macros/fakeram7_64x256.sv", "macros/fakeram7_64x28.sv"])
     parser.add_argument("--platform", default=os.path.join(os.environ.get("FLOW_HOME", ""), "platforms", "asap7"))
     args = parser.parse_args()
@@ -417,8 +469,9 @@ def main():
     # Models and simulation
     models = work / "asap7_cells.v"
     write_models(args.platform, {cell for cell, _ in netlist.instances.values()}, models)
-    rows = simulate(netlist_path, models, [Path(macro).resolve() for macro in args.macros],
-                    Path(args.harness).resolve(), cycles, args.seed, work)
+    rows, periods = simulate(netlist_path, models, [Path(macro).resolve() for macro in args.macros],
+                             Path(args.harness).resolve(), cycles, args.seed, work)
+    check_shift_clock(periods, args.sdc, errors)
 
     # Streams against the traced chains
     print(f"{'chain':>5}  {'clock':<11} {'flops':>6}  {'polarity':<9} {'observed':<18} result")
