@@ -6,14 +6,20 @@ source flow/load.tcl
 
 set block [ord::get_db_block]
 
-# The parasitics come from a session of their own, since extraction in this
-# one would drop the router's patches from the database written below
-foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(SPEF)
+# The parasitics come from sessions of their own, since extraction in this
+# one would drop the router's patches from the database written below. They
+# are read ahead of the constraints, whose port budgets take the register
+# nearest the mean clock arrival, and again after them, because a load set
+# later is timed wrongly until then.
+foreach corner $::env(CORNERS) spef $::env(SPEF) {
+  read_spef -corner $corner $spef
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
+foreach corner $::env(CORNERS) spef $::env(SPEF) {
+  read_spef -corner $corner $spef
+}
 
 # ----------------------------------------------------------------------------
 # Violations on the routed database
@@ -33,74 +39,141 @@ lassign [violations] setup hold slew capacitance
 puts [format "eco: before  setup %.1f ps  hold %.1f ps  slew %d  capacitance %d" \
   $setup $hold $slew $capacitance]
 
-set repair [expr {$::env(ECO_REPAIR) && ($setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0)}]
+set violated [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+if {!$violated} {
+  puts "eco: nothing violates, no edit"
+} elseif {!$::env(ECO_REPAIR)} {
+  puts "eco: report only, no edit"
+}
 
 # ----------------------------------------------------------------------------
 # Repair
 # ----------------------------------------------------------------------------
 
-if {$repair} {
-  # Place and master of every cell, to find what the repair touched
+# Pins of a net, to find the nets whose connections the repair changed
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+if {$violated && $::env(ECO_REPAIR)} {
+  # Place, master and status of every cell, and the pins of every net
   set before {}
+  set status {}
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [list {*}[$inst getLocation] [[$inst getMaster] getName]]
+    dict set status [$inst getName] [$inst getPlacementStatus]
+  }
+  set connections {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial]} {
+      dict set connections [$net getName] [net_pins $net]
+    }
   }
 
   remove_fillers
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
   global_route -start_incremental
 
-  repair_design
-  repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+  # Changed nets are estimated from Steiner trees and the rest keep their
+  # extracted parasitics. Buffer trees built from the global routes stored
+  # with the database can miss pins (RSZ-0074). repair_timing itself switches
+  # to the routes on a routed database.
+  est::set_parasitics_src placement
+
+  if {$slew > 0 || $capacitance > 0} {
+    repair_design
+  }
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)
+  }
   unset_case_analysis [get_ports scan_en]
   repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
   set_case_analysis 0 [get_ports scan_en]
   global_connect
 
   # New and resized cells move, the rest stay
+  set changed {}
   foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $before $name] && [dict get $before $name] eq \
           [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
       $inst setPlacementStatus LOCKED
+    } else {
+      dict set changed $name 1
     }
   }
   detailed_placement
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED" && ![[$inst getMaster] isBlock]} {
-      $inst setPlacementStatus PLACED
+    set name [$inst getName]
+    if {[dict exists $status $name] && ![dict exists $changed $name]} {
+      $inst setPlacementStatus [dict get $status $name]
     }
   }
+  puts "eco: [dict size $changed] cells added, resized or moved"
 
-  # The wires of every net on a changed cell are routed again
+  # A net is routed again when its pins changed or one of its cells did
   set touched 0
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq \
-          [list {*}[$inst getLocation] [[$inst getMaster] getName]]} {
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] eq "NULL"} {
       continue
     }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-        incr touched
+    set reroute [expr {![dict exists $connections [$net getName]] || \
+      [dict get $connections [$net getName]] ne [net_pins $net]}]
+    foreach iterm [$net getITerms] {
+      if {[dict exists $changed [[$iterm getInst] getName]]} {
+        set reroute 1
       }
+    }
+    if {$reroute} {
+      odb::dbWire_destroy [$net getWire]
+      incr touched
     }
   }
   puts "eco: $touched nets to route again"
 
   global_route -end_incremental
-  detailed_route \
-    -output_drc $::env(REPORT_DIR)/eco_drc.rpt \
-    -droute_end_iter 64 \
-    -verbose 1
 
-  filler_placement {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R}
+  # The router can stop with DRT-1231 on a pin of a net that was not touched.
+  # The wires of the nets named are then destroyed, and the route is run once
+  # more.
+  set route_args [list -output_drc $::env(REPORT_DIR)/eco_drc.rpt -droute_end_iter $::env(END_ITERATION) -verbose 1]
+  if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    set retry 0
+    foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $route_log] {
+      set iterm [$block findITerm $pin]
+      if {$iterm ne "NULL" && [$iterm getNet] ne "NULL" && [[$iterm getNet] getWire] ne "NULL"} {
+        odb::dbWire_destroy [[$iterm getNet] getWire]
+        incr retry
+      }
+    }
+    if {!$retry} {
+      error $message
+    }
+    puts "eco: $retry more nets to route again after DRT-1231"
+    detailed_route {*}$route_args
+  }
+
+  filler_placement $::env(FILL_CELLS)
   global_connect
   check_placement -verbose
-} else {
-  puts "eco: no edit"
+
+  # Changed nets are timed from their estimates until the next extraction
+  lassign [violations] setup hold slew capacitance
+  puts [format "eco: after   setup %.1f ps  hold %.1f ps  slew %d  capacitance %d" \
+    $setup $hold $slew $capacitance]
 }
 
 write_db $::env(RESULT)
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+
+source flow/report_timing.tcl

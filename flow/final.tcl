@@ -7,6 +7,8 @@ read_db $::env(INPUT)
 global_connect
 check_placement -verbose
 
-write_db      $::env(RESULT)
-write_def     $::env(RESULT_DEF)
-write_verilog $::env(RESULT_VERILOG)
+write_db  $::env(RESULT)
+write_def $::env(RESULT_DEF)
+
+# Fillers and taps have no Liberty view, so the netlist leaves them out
+write_verilog -remove_cells {FILLER* TAPCELL*} $::env(RESULT_VERILOG)

@@ -17,6 +17,10 @@ REPORTS         := $(BUILD)/reports
 LOGS            := $(BUILD)/logs
 
 THREADS         := 4
+# Detailed routing runs alone on the machine; its result is repeatable at a
+# fixed thread count, so the count is part of the stage's stamp.
+ROUTE_THREADS   := 12
+ROUTE_END_ITERATION := 12
 PYTHON          := python3
 OPENROAD        := openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PY     := openroad -no_init -exit -threads $(THREADS) -python
@@ -266,21 +270,24 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
 	@cat $(REPORTS)/global_route_summary.txt
 
 $(STAMPS)/detail_route.sha: $(BUILD)/5_1_grt.odb FORCE
-	@$(call stamp,$@,flow/detail_route.tcl $(BUILD)/5_1_grt.odb,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	@$(call stamp,$@,flow/detail_route.tcl $(BUILD)/5_1_grt.odb,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
 
 $(BUILD)/5_2_route.odb: $(STAMPS)/detail_route.sha
 	@echo "detailed route: $@"
 	@INPUT=$(BUILD)/5_1_grt.odb RESULT=$@ REPORT_DIR=$(REPORTS) \
-	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) \
-	$(OPENROAD) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || (tail -20 $(LOGS)/detail_route.log; exit 1)
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) END_ITERATION=$(ROUTE_END_ITERATION) \
+	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/detail_route.tcl > $(LOGS)/detail_route.log 2>&1 || (tail -20 $(LOGS)/detail_route.log; exit 1)
 	@grep -E 'DRT-0199|Number of violations' $(LOGS)/detail_route.log | tail -3
 
+# Plain fillers of the platform, in every flavour
+FILL_CELLS      := $(foreach flavour,L R SL,FILLER_ASAP7_75t_$(flavour) FILLERxp5_ASAP7_75t_$(flavour))
+
 $(STAMPS)/fill.sha: $(BUILD)/5_2_route.odb FORCE
-	@$(call stamp,$@,flow/fill.tcl $(BUILD)/5_2_route.odb,)
+	@$(call stamp,$@,flow/fill.tcl $(BUILD)/5_2_route.odb,$(FILL_CELLS))
 
 $(BUILD)/5_3_fill.odb: $(STAMPS)/fill.sha
 	@echo "fill: $@"
-	@INPUT=$(BUILD)/5_2_route.odb RESULT=$@ \
+	@INPUT=$(BUILD)/5_2_route.odb RESULT=$@ FILL_CELLS="$(FILL_CELLS)" \
 	$(OPENROAD) flow/fill.tcl > $(LOGS)/fill.log 2>&1 || (tail -20 $(LOGS)/fill.log; exit 1)
 
 .PHONY: route
@@ -291,23 +298,28 @@ route: $(BUILD)/5_3_fill.odb
 # ----------------------------------------------------------------------------
 
 RCX_RULES       := $(PLATFORM_DIR)/rcx_patterns.rules
-ECO_SPEF        := $(BUILD)/eco/5_3_fill.spef
+ECO_SPEFS       := $(foreach corner,$(CORNERS),$(BUILD)/eco/5_3_fill_$(corner).spef)
 
-$(ECO_SPEF): $(BUILD)/5_3_fill.odb
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+
+$(BUILD)/eco/5_3_fill_%.spef: $(BUILD)/5_3_fill.odb
 	@echo "extraction for the ECO: $@"
 	@mkdir -p $(dir $@)
-	@INPUT=$< CORNER=slow CELL_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SPEF=$@ \
-	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract.log 2>&1 || (tail -20 $(LOGS)/eco_extract.log; exit 1)
+	@INPUT=$< CORNER=$* CELL_LIBS="$(call corner_libs,$*)" MACRO_LIBS="$(MACRO_LIBS)" \
+	RCX_RULES=$(RCX_RULES) SPEF=$@ \
+	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract_$*.log 2>&1 || (tail -20 $(LOGS)/eco_extract_$*.log; exit 1)
 
-$(STAMPS)/eco.sha: $(BUILD)/5_3_fill.odb $(ECO_SPEF) FORCE
-	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb,$(REPAIR_SETTINGS) $(ECO_REPAIR))
+$(STAMPS)/eco.sha: $(BUILD)/5_3_fill.odb $(ECO_SPEFS) FORCE
+	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(FILL_CELLS) iterations=$(ROUTE_END_ITERATION))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	@echo "eco: $@"
-	@$(STAGE_ENV) INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ SPEF=$(ECO_SPEF) ECO_REPAIR=$(ECO_REPAIR) \
+	@$(STAGE_ENV) INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ STAGE=eco SPEF="$(ECO_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) \
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 	@grep '^eco:' $(LOGS)/eco.log
+	@cat $(REPORTS)/eco_summary.txt
 
 .PHONY: eco
 eco: $(BUILD)/6_eco.odb
@@ -378,11 +390,9 @@ $(HANDOFF)/views_func.sdc: $(SDC_FUNC)
 	@mkdir -p $(HANDOFF)
 	grep -v '^set_driving_cell' $< > $@
 
-corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
-
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef &: $(BUILD)/final.odb $(HANDOFF)/views_func.sdc
 	@INPUT=$(BUILD)/final.odb CORNER=$* CELL_LIBS="$(call corner_libs,$*)" MACRO_LIBS="$(MACRO_LIBS)" \
-	SDC=$(HANDOFF)/views_func.sdc SPEF=$(HANDOFF)/$(DESIGN)_$*.spef LIBERTY=$(HANDOFF)/$(DESIGN)_$*.lib \
+	RCX_RULES=$(RCX_RULES) SDC=$(HANDOFF)/views_func.sdc SPEF=$(HANDOFF)/$(DESIGN)_$*.spef LIBERTY=$(HANDOFF)/$(DESIGN)_$*.lib \
 	$(OPENROAD) flow/handoff_corner.tcl > $(LOGS)/handoff_$*.log 2>&1 || (tail -20 $(LOGS)/handoff_$*.log; exit 1)
 
 $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(HANDOFF)/$(DESIGN)_slow.spef constraints/todi_itdb_%.sdc

@@ -19,8 +19,14 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
 # ----------------------------------------------------------------------------
 
 define_process_corner -ext_model_index 0 $::env(CORNER)
-extract_parasitics -ext_model_file $::env(FLOW_HOME)/platforms/asap7/rcx_patterns.rules
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+
+# The extractor only warns when it finds no wire, and then writes nothing
+file delete $::env(SPEF)
 write_spef $::env(SPEF)
+if {![file exists $::env(SPEF)]} {
+  error "no parasitics written to $::env(SPEF)"
+}
 
 # ----------------------------------------------------------------------------
 # Timing model
@@ -29,6 +35,7 @@ write_spef $::env(SPEF)
 # The constraints have no driving cell on the ports, which would otherwise be
 # counted into every arc of the model. The SPEF is read again after them,
 # because a load set later is timed wrongly until then.
+read_spef -corner $corner $::env(SPEF)
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 read_spef -corner $corner $::env(SPEF)
