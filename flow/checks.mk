@@ -114,6 +114,8 @@ OWN_CHECKS      := scan_shift=scan-shift-check xcheck=xcheck cell_audit=cell-aud
                    final_floorplan=final-floorplan clock_report=clock-report
 OWN_REPORT      := $(REPORTS)/own_checks.txt
 SIGNOFF_OUT     := build/signoff/full
+# --record writes the run's figures to runs/signoff.csv
+SIGNOFF_ARGS    ?=
 SIGNOFF_PENDING := signoff/pending
 
 # A failed own check is excused only by a row of signoff/pending under its
@@ -124,7 +126,7 @@ signoff: $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.gds \
          $(HANDOFF)/$(DESIGN)_slow.spef $(HANDOFF)/$(DESIGN)_fast.spef
 	@mkdir -p $(REPORTS) $(LOGS)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) --out $(SIGNOFF_OUT) > $(LOGS)/signoff.log 2>&1; \
 	signoff_status=$$?; \
 	verdict=$$(grep '^SIGNOFF ' $(LOGS)/signoff.log | tail -1); \
 	echo "$${verdict:-no verdict} (exit $$signoff_status, $(LOGS)/signoff.log)"; \

@@ -67,14 +67,42 @@ is signed off, and none has yet.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, `signoff run --only lock,design,bench,mutants,goals`, the four-state reset check, synthesis and the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command: lint, `signoff run --only lock,design,bench,coverage,mutants,goals`, the four-state reset check, synthesis and the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, supply grid, placement and scan stitching |
 | `make cts` | Clock trees and timing repair at both corners |
+| `make route` | Global and detailed routing, and fill |
+| `make final` | ECO stage on the routed database, final database, netlist, DEF and GDS |
+| `make handoff` | Hand-off views: GDS, LEF abstract, netlist, Liberty and SPEF per corner, SDC per mode |
+| `make signoff` | Everything above, then `signoff run` on the whole configuration and the own checks below |
 | `make model` | The two Murphi models of the counter-tree protocol (needs the rumur package; outside CI) |
-| `make xcheck` | Four-state reset check in Icarus |
-| `make scan-shift-check` | Shift simulation through all sixteen scan chains of the placed netlist |
 | `make -C tests/formal gf64_mul` | Proof of the GF(2^64) multiplier against a plain reference |
 | `tests/run_one_lane.sh` | The one-lane build (`NUM_MULTIPLIERS = 1`) under a shortened workload |
+
+## Sign-off
+
+`make signoff` builds the final database and GDS through the ECO stage, runs
+the sign-off command on `signoff/todi_itdb.toml`, and then runs the
+project's own checks on the final database. Each own check writes one line to
+`build/todi_itdb/reports/own_checks.txt`. The target fails when the verdict is
+FAIL or ERROR, or when an own check fails without a row under its key in
+`signoff/pending`.
+
+The own checks cover the targets that the sign-off command does not
+measure. They are listed below.
+
+| Key | Target | Check |
+|---|---|---|
+| `scan_shift` | `make scan-shift-check` | Shift through all 16 chains of the final netlist in Icarus, with both clocks at the 10 ns shift period |
+| `xcheck` | `make xcheck` | No control output unknown after reset, in a four-state RTL simulation |
+| `cell_audit` | `make cell-audit` | No withheld cell in the final DEF, and SLVT at most 28% of the standard cells that carry a function (taps and fill not counted) |
+| `final_floorplan` | `make final-floorplan` | Outline twice as tall as wide, starting utilization 48%, every port on its edge and band, signal routing limited to M7 |
+| `clock_report` | `make clock-report` | Insertion delay and skew of `clk` and `axi_clk` at SS and FF, one corner per session with its SPEF, the two trees within 10 ps at FF, and the SRAM clock pins 60 ps (SS) and 35 ps (FF) ahead of the registers within 15 ps |
+
+The constraints set no clock-path transition limit, so no clock slew
+measurement of the project's own is needed, and the report records this.
+Timing, slew, routing layers of the wires and the port registers' clock
+arrivals are judged by the sign-off command. `make test-own-checks` shows
+each own check failing on a bad input from `tests/cases/`.
 
 ## Layout of the repository
 
