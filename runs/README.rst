@@ -14,18 +14,19 @@ are not carried here.
 
 The table lists every run that reached a figure on the full RTL.
 
-=================  ============  =========  ========  =====  ===========  ===  ========
-Run                Stage         Setup WNS  TNS       Hold   Overflow     DRC  Area um2
-=================  ============  =========  ========  =====  ===========  ===  ========
-place_abc_buffers  global place  stopped    stopped   n/a    not reached  n/a  n/a
-place_scan_enable  placement     -2,182.8   -5,318.4  +19.5  0.099        n/a  11,820.0
-place_first        placement     +62.0      0         +20.0  0.099        n/a  11,924.6
-place_second       placement     +105.2     0         +19.5  0.099        n/a  11,908.7
-cts_first          clock tree    +31.3      0         +7.7   n/a          n/a  13,183.3
-route_first        global route  stopped    stopped   n/a    78,948       n/a  13,183.3
-route_second       global route  stopped    stopped   n/a    2,687        n/a  13,183.3
-route_third        global route  +33.1      0         -3.9   0            n/a  13,183.3
-=================  ============  =========  ========  =====  ===========  ===  ========
+=================  ============  =========  ========  =====  ===========  =====  ========
+Run                Stage         Setup WNS  TNS       Hold   Overflow     DRC    Area um2
+=================  ============  =========  ========  =====  ===========  =====  ========
+place_abc_buffers  global place  stopped    stopped   n/a    not reached  n/a    n/a
+place_scan_enable  placement     -2,182.8   -5,318.4  +19.5  0.099        n/a    11,820.0
+place_first        placement     +62.0      0         +20.0  0.099        n/a    11,924.6
+place_second       placement     +105.2     0         +19.5  0.099        n/a    11,908.7
+cts_first          clock tree    +31.3      0         +7.7   n/a          n/a    13,183.3
+route_first        global route  stopped    stopped   n/a    78,948       n/a    13,183.3
+route_second       global route  stopped    stopped   n/a    2,687        n/a    13,183.3
+route_third        global route  +33.1      0         -3.9   0            n/a    13,183.3
+route_third        routed        +11.7      n/a       -21.3  0            4,607  13,183.3
+=================  ============  =========  ========  =====  ===========  =====  ========
 
 place_second differs from place_first only in the
 RTL, whose node_req_write register gained its reset. Its worst clk path runs
@@ -42,7 +43,12 @@ probe with two iterations. route_first and route_second were stopped, and
 the grid and the layer reserve changed (records below). The placement,
 clock tree and repair were run again on the new grid with the same
 figures. Detailed routing of route_third left 49,164 markers after its
-first iteration and 19,518 after its second; no routed figure exists yet.
+first iteration and 19,518 after its second. It was stopped after its
+fourth iteration and run again with a limit of 13 iterations, which left
+4,607 markers at the node and drain port edges (record
+``route_edge_markers.rst``). The routed row gives the slack that the ECO
+stage reads from the extracted SPEF of each corner, in both modes at once
+(``scan_en`` free), before any repair.
 
 2. Records
 ==========
@@ -60,6 +66,10 @@ flow.
   without M8.
 - ``route_adjustment.rst``: a 15% capacity reserve on every routing layer.
 - ``scan_constant_net.rst``: the constant net renamed after scan stitching.
+- ``route_edge_markers.rst``: detailed-routing markers at the node and drain
+  port edges, and the iteration limit of the router.
+- ``synth_reset_copies.rst``: the reset copies merged by synthesis, and the
+  slack of the reset-gated outputs.
 
 Excerpts of the stage reports are kept in ``reports/``: the clock insertion
 per clock and per SRAM pin, the slack summaries after the clock tree and

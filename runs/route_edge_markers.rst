@@ -15,7 +15,20 @@ Iteration   Total     East, north    West, south    Rest
 1           19,518    6,778          4,314          8,426
 2           18,061    7,598          4,031          6,432
 3           9,055     5,653          3,143          259
+4           7,798     5,138          2,643          17
+5           7,375     4,873          2,500          2
+6           7,132     4,826          2,304          2
+7           6,938     4,754          2,182          2
+8           6,654     4,559          2,093          2
+9           5,981     4,228          1,751          2
+10          5,277     4,057          1,218          2
+11          4,946     3,931          1,013          2
+12          4,607     3,684          921            2
 ==========  ========  =============  =============  ======
+
+Iterations 0 to 3 are those of the first run, stopped after iteration 3,
+and of the second run with the iteration limit, which repeated them
+exactly at the same thread count. Iterations 4 to 11 are the second run's.
 
 The east window is x > 120 um, y 195 to 255 um, where the node port pins
 are. The west window is x < 15 um, y 30 to 90 um, beside the drain port
@@ -68,6 +81,17 @@ on branches of the tree with different insertion delay.
 The run was stopped after iteration 3. The detailed router now stops after
 12 iterations, so that a database is written with whatever markers remain,
 and route_third was routed again with that limit for the first sign-off
-run. The next run spreads the port pins over the whole edge of their band,
+run. It ran 13 iterations (0 to 12) in 2 h 56 min on 12 threads and left
+4,607 markers, all but two of them in the two edge windows, and no antenna
+violation:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 4607.
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   Short              528     52    519      7    315      5     63      2     31      1      4
+   eolKeepOut         441      0    437      0    757      0    246      0     78      0     12
+   [INFO ANT-0002] Found 0 net violations.
+ The next run spreads the port pins over the whole edge of their band,
 clocks the input-port registers from an earlier point of the tree, and
 keeps the reset copies apart in synthesis (``synth_reset_copies.rst``).

@@ -8,11 +8,12 @@ CAM, a two-way 128-node counter cache, two GF(2^64) hash lanes and an AXI4-Lite 
 It is built on ASAP7 at 800 MHz with the yield-approved cell set, as one flat block named
 `todi_itdb` with eight SRAM macros.
 
-![Placed layout](runs/placed.png)
+![Routed layout](runs/layout.png)
 
-The picture shows the placed block (run `place_second`): the line macros at the south end of
-each column, the four counter-cache data macros in the middle band with the two tag macros in
-the channel between them, and the hash lanes and node port in the north band.
+The picture shows the routed block (run `route_third`), with the signal wires over the
+cells: the line macros at the south end of each column, the four counter-cache data macros in
+the middle band with the two tag macros in the channel between them, and the hash lanes and
+node port in the north band.
 
 ## Status
 
