@@ -26,6 +26,11 @@ throughput targets are set for two. The ports and registers are specified in
 "Todi-ITDB Ports and Registers", and the rules for the neighbouring blocks
 in "Todi-ITDB Integration".
 
+The RTL is frozen at commit 13c70e8. Coverage is 100% of lines and 99.6%
+of branches over all testbench runs, and the testbench passes on the
+synthesized netlist and on the routed netlist of run ``route_third``. A
+later RTL change needs a reason from a report, a review or a failing test.
+
 2. Units
 ========
 

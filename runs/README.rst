@@ -71,6 +71,11 @@ flow.
 - ``synth_reset_copies.rst``: the reset copies merged by synthesis, and the
   slack of the reset-gated outputs.
 
+``signoff.csv`` is written by ``signoff run --record`` (through ``make
+signoff SIGNOFF_ARGS=--record``) and holds the main figures of the last full
+sign-off run, on route_third. The verdict lines of that run are kept in
+``reports/signoff_full.txt``.
+
 Excerpts of the stage reports are kept in ``reports/``: the clock insertion
 per clock and per SRAM pin, the slack summaries after the clock tree and
 after global routing, and the congestion of global routing by layer and at

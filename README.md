@@ -17,36 +17,39 @@ node port in the north band.
 
 ## Status
 
-The block is not signed off. The RTL, the testbench, the protocol models, the
-constraints and the flow through placement and clock tree are in place, and
-the function checks of the sign-off command pass. Routing, GDS and the full
-sign-off run are the open work. Every known miss is listed in
-`signoff/pending`.
+The block is not signed off. The first full pass (run `route_third`) reached a
+routed database and GDS, and the whole sign-off run has been made on it. The
+router left 4,607 markers at the node port and drain port edges, which also
+give the LVS shorts and the DRC failures, and hold at FF and TT, data slew and
+clock slew miss by small amounts. Each miss is listed with its figure in
+`signoff/pending`. The RTL is frozen at commit 13c70e8.
 
 The table compares the targets with the measured results. Each figure names
 the run or command that gave it; flow runs are listed in `runs/README.rst`.
+Figures of `route_third` come from `make signoff` (sign-off command, full
+run, with parasitics extracted from the routed layout).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +105 ps placed (ideal clocks); +31 ps after the clock tree and repair | place_second; cts_first |
-| Hold at FF | >= 0 | +7.7 ps after the clock tree and repair, before routing | cts_first |
-| AXI4-Lite clock | 2.5 ns, divided, synchronous | +553 ps placed (ideal clocks) | place_second |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +11.7 ps (func), +5.32 ns (shift) | route_third |
+| Hold at FF | >= 0 | -21.3 ps, 351 endpoints (scan inputs); -6.7 ps at TT | route_third |
+| AXI4-Lite clock | 2.5 ns, divided, synchronous | met (the +11.7 ps above is the worst over both clocks) | route_third |
 | Shared-line interval (runs of four, hits) | <= 8 cycles | 5.97 | `make bench`, run `test=workload` |
 | Unshared-line interval (hits) | <= 24 cycles | 24.00 | `make bench`, run `test=unshared` |
 | Hit latency without contention | <= 8 cycles | 8 | `make bench`, run `test=workload` |
-| Withheld cells in the netlist | none | none at synthesis and placement | place_second audit |
-| SLVT share of instances | <= 28% | 0% | place_second audit |
-| Outline and utilization | 1:2, 48% | 142.1 x 283.0 um core, 48.7% | place_second floorplan |
+| Withheld cells in the routed netlist | none | none | route_third, `make cell-audit` |
+| SLVT share of instances | <= 28% | 0.02% (21 of 89,853) | route_third, `make cell-audit` |
+| Outline and utilization | 1:2, 48% | 142.1 x 283.0 um core, 48.7% at the floorplan | place_second floorplan |
 | Pin edges | drain W, line and node E, keystream N, AXI and clocks S | as required | `make check-floorplan` |
 | Routing layers | signals M1 to M7, grid M8 and M9 | signals M2 to M7, grid on M1, M2 and M9 | `make check-floorplan` |
-| Static IR drop per rail | <= 3% | not yet measured | |
+| Static IR drop per rail | <= 3% | 1.68% on VDD and on VSS, at 57.3 mW (TT) | route_third |
+| Detailed-routing markers | none | 4,607, at the node and drain port edges | route_third |
 
-The sign-off function checks (`signoff run --only lock,design,bench,mutants,goals`) pass
-at commit of this README: all twelve bench runs, 26 of 30 mutants caught over
-all modules and 19 of 20 in control logic, and the three throughput and
-latency goals. Coverage, gate-level simulation, equivalence, timing with
-extracted parasitics, the layout and deck checks have not been run yet,
-because no routed database exists.
+The function checks of the sign-off command pass in the full run: all twelve
+bench runs, coverage (100% of lines, 99.6% of branches), 26 of 30 mutants over
+all modules and 19 of 20 in control logic, the testbench on the synthesized
+and the routed netlist, equivalence of the two netlists, and the three
+throughput and latency goals.
 
 The synthesized netlist has 78,950 cells and 15,006 flops (run
 place_second), well above the 50,000-instance estimate of the plan. Two hash
