@@ -104,7 +104,9 @@ not been run yet is marked so in the tables.
      - Hold at FF in ``func`` after the clock tree (run ``cts_first``,
        +7.7 ps, with ``axi_clk`` matched to ``clk`` within 4.2 ps at FF,
        ``runs/cts_axi_chain.rst``), the clock report of ``make signoff``,
-       and the ``slack`` check of the full sign-off run
+       and the ``slack`` check of the full sign-off run on ``route_third``,
+       which misses hold at FF by 21.3 ps on scan inputs (listed in
+       ``signoff/pending``)
    * - 11
      - In shift mode the divided ``axi_clk`` is 20 ns, over the 10 ns shift
        period.
@@ -442,8 +444,14 @@ Integrity-Tree Drain Buffer", section 16.
      - Pass on the placed database.
    * - ``make -C tests/formal gf64_mul``
      - Passes (no violation from a free start state).
-   * - Mutants and coverage (``make mutants``)
-     - Not yet run.
-   * - Clock tree, hold at FF, global and detailed routing, static IR drop,
-       DRC, LVS and ``make signoff``
-     - Not yet run.
+   * - Mutants and coverage (``make bench``)
+     - Pass: 26 of 30 mutants over all modules and 19 of 20 in control
+       logic, 100% of lines and 99.6% of branches.
+   * - ``make signoff`` on run ``route_third``
+     - Setup met in both modes at SS, TT and FF (worst +11.7 ps, func at
+       SS). The testbench passes on the synthesized and the routed netlist,
+       which are proved equal. Static IR drop 1.68% on each rail at 57.3 mW.
+       Open: 4,607 routing markers at the node and drain port edges, with
+       the DRC rules and 172 LVS shorts that come from them, hold at FF
+       (-21.3 ps) and TT (-6.7 ps), data slew at 206 pins and clock slew at
+       14 clock pins. Every miss is listed in ``signoff/pending``.
