@@ -44,12 +44,18 @@ run, with parasitics extracted from the routed layout).
 | Routing layers | signals M1 to M7, grid M8 and M9 | signals M2 to M7, grid on M1, M2 and M9 | `make check-floorplan` |
 | Static IR drop per rail | <= 3% | 1.68% on VDD and on VSS, at 57.3 mW (TT) | route_third |
 | Detailed-routing markers | none | 4,607, at the node and drain port edges | route_third |
+| Clock insertion and skew (clk) | | 479.4 ps mean, 103.3 ps spread at SS; 277.7 and 72.1 ps at FF | route_third, `make clock-report` |
+| clk to axi_clk match at FF | within 10 ps | -5.8 ps | route_third, `make clock-report` |
+| SRAM clock lead | about 60 ps at SS | 58.7 to 77.1 ps, two pins over 75 ps | route_third, `make clock-report` |
 
 The function checks of the sign-off command pass in the full run: all twelve
 bench runs, coverage (100% of lines, 99.6% of branches), 26 of 30 mutants over
 all modules and 19 of 20 in control logic, the testbench on the synthesized
 and the routed netlist, equivalence of the two netlists, and the three
-throughput and latency goals.
+throughput and latency goals. Of the own checks, the scan shift through all
+16 chains of the routed netlist, the four-state reset check, the cell audit
+and the final floorplan check pass; the clock report fails on the lead of
+two SRAM clock pins (`runs/reports/own_checks_route_third.txt`).
 
 The synthesized netlist has 78,950 cells and 15,006 flops (run
 place_second), well above the 50,000-instance estimate of the plan. Two hash
