@@ -22,7 +22,8 @@ routed database and GDS, and the whole sign-off run has been made on it. The
 router left 4,607 markers at the node port and drain port edges, which also
 give the LVS shorts and the DRC failures, and hold at FF and TT, data slew and
 clock slew miss by small amounts. Each miss is listed with its figure in
-`signoff/pending`. The RTL is frozen at commit 13c70e8.
+`signoff/pending`. The hand-off views (`make handoff`) have been built from
+`route_third`. The RTL is frozen at commit 13c70e8.
 
 The table compares the targets with the measured results. Each figure names
 the run or command that gave it; flow runs are listed in `runs/README.rst`.
