@@ -40,8 +40,12 @@ foreach lib $::env(CELL_LIBS) {
   read_liberty -lib $lib
 }
 
-read_slang --top $design -D SYNTHESIS {*}$::env(RTL_FILES)
+# The modules are kept through elaboration and flattened by synth, except the
+# reset copies. They stay a module of their own until mapping is done, since
+# flat, opt_merge joins the copies of one pin, which are placed apart on purpose.
+read_slang --top $design -D SYNTHESIS --keep-hierarchy {*}$::env(RTL_FILES)
 hierarchy -check -top $design
+setattr -mod -set keep_hierarchy 1 reset_reg*
 
 # ----------------------------------------------------------------------------
 # Generic synthesis
@@ -75,6 +79,11 @@ puts $stream "set_load $::env(ABC_LOAD_FF)"
 close $stream
 
 abc -D $period_ps -constr $constraints {*}$map_libs {*}$dont_use_args
+
+# Late flatten of the reset copies. Only opt_clean may follow, since opt
+# would merge them again.
+setattr -mod -unset keep_hierarchy reset_reg*
+flatten
 setundef -zero
 splitnets
 opt_clean -purge

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module mac_engine #(
-  parameter int NUM_MULTIPLIERS = 2
+  parameter int NUM_MULTIPLIERS = 1
 ) (
   input  logic                             clk,
   input  logic                             reset,

@@ -3,7 +3,7 @@
 // ============================================================================
 
 module todi_itdb #(
-  parameter int NUM_MULTIPLIERS = 2
+  parameter int NUM_MULTIPLIERS = 1
 ) (
   // Clocks and resets
   input  logic         clk,
