@@ -20,16 +20,17 @@ cache of 64 sets. Misses and write-backs use the 512-bit node port to the
 memory controller, and the pads that finish each MAC come from the
 neighbouring keystream engine. Keys and region registers are on AXI4-Lite.
 
-The number of hash lanes, ``NUM_MULTIPLIERS`` (1 or 2, default 2), sets the
-throughput and nothing else. The block is built with two lanes, because the
-throughput targets are set for two. The ports and registers are specified in
-"Todi-ITDB Ports and Registers", and the rules for the neighbouring blocks
-in "Todi-ITDB Integration".
+The number of hash lanes, ``NUM_MULTIPLIERS`` (1 or 2, default 1), sets the
+throughput and nothing else. The block is built with one lane, the setting
+nearest the size estimate (section 17.1). The ports and registers are
+specified in "Todi-ITDB Ports and Registers", and the rules for the
+neighbouring blocks in "Todi-ITDB Integration".
 
-The RTL is frozen at commit 13c70e8. Coverage is 100% of lines and 99.6%
-of branches over all testbench runs, and the testbench passes on the
-synthesized netlist and on the routed netlist of run ``route_third``. A
-later RTL change needs a reason from a report, a review or a failing test.
+RTL frozen at d6742e2, the commit that set one lane. All twelve testbench
+runs pass on it. Coverage (100% of lines, 99.6% of branches) and the
+testbench on the synthesized and routed netlists were last measured on the
+two-lane RTL of run ``route_third``. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 2. Units
 ========
@@ -59,7 +60,8 @@ The RTL contains one module per unit, as listed in the table below.
    * - ``update_unit``
      - Walk scheduler, keystream requests, miss handler, flush sweep
    * - ``mac_engine``
-     - Hash lanes, key powers, pad alignment, parked register, fill check
+     - ``NUM_MULTIPLIERS`` hash lanes, key powers, pad alignment, parked
+       register, fill check
    * - ``gf64_mul``
      - One pipelined GF(2^64) multiplier, one product per cycle
    * - ``node_port``
@@ -136,6 +138,10 @@ low, shifted by two cycles, and a handshake in the first cycle after the pin
 falls is still served. The cycle-exact rule at the ports, and the minimum
 reset lengths, are given in "Todi-ITDB Ports and Registers", section 7.
 
+Synthesis keeps every copy with flops of its own, so that placement can
+put each beside the port registers of its edge. Before d6742e2 the six
+``rst_n`` copies were merged into one pair (run ``route_third``).
+
 4. Modes
 ========
 
@@ -147,9 +153,10 @@ clocks run at 10 ns (100 MHz). The tester drives ``axi_clk`` in phase with
 
 Scan is full. Every flop is a scan flop, in 16 chains stitched after global
 placement, and no chain mixes the two clock domains. Chains 0 to 14 hold
-the ``clk`` flops (987 each, 984 in chain 14) and chain 15 the 204
-``axi_clk`` flops. Each stage shifts from QN into the next scan input, so
-chains 0 to 13 invert. ``scan_en`` drives the test enable of every clock
+the ``clk`` flops in equal slices from west to east, and chain 15 the
+``axi_clk`` flops. The one-lane synthesis has 13,050 ``clk`` flops and 204
+``axi_clk`` flops, so every chain of ``clk`` flops is 870 long. Each stage
+shifts from QN into the next scan input, so a chain of odd length inverts. ``scan_en`` drives the test enable of every clock
 gate and forces the chip enable of every macro low. ``scan_in`` is not read
 by the RTL and ``scan_out`` is tied low there, and the chains are connected
 by the scan stage of the flow.
@@ -314,17 +321,19 @@ operation per cycle, granted in this order:
 4. a MAC write (high half of one way).
 
 MAC writes therefore take the cycles that carry neither a read nor an S5
-write. With two lanes and passes four cycles apart, two cycles of every four
-are free, and a lane needs one MAC write every eight cycles.
+write. With one lane the passes are eight cycles apart, so six cycles of
+every eight are free, and the lane needs one MAC write every eight cycles.
+With two lanes the passes are four cycles apart and two cycles of every four
+are free.
 
 A walk pass whose node address equals the node of a pending MAC write waits
 until that write is done. Probes are not held, because the miss handler and
-the sweep start only when both lanes are empty, and the parked node is never
-probed. A MAC write carries the whole high
-half of its snapshot, counters 4 to 7 included, so without this hold it
-would roll back a counter that a later pass had already incremented. The
-hold compares the low 19 address bits with five entries: the snapshot and
-the write-back node of each lane, and the parked node. With one walk in
+the sweep start only when the lanes are empty, and the parked node is never
+probed. A MAC write carries the whole high half of its snapshot, counters 4
+to 7 included, so without this hold it would roll back a counter that a
+later pass had already incremented. The hold compares the low 19 address
+bits with the snapshot and the write-back node of each lane and with the
+parked node (three entries with one lane, five with two). With one walk in
 flight and the pass spacing of section 8.1, a MAC write is made before the
 next pass on its node can issue, so the hold is a safeguard that normal
 traffic does not reach.
@@ -343,8 +352,9 @@ the pass slots from its leaf pass to its level-5 pass, also while the miss
 handler serves it.
 
 The passes of a walk, and the leaf pass of the next walk, issue at least
-P = 8 / ``NUM_MULTIPLIERS`` cycles apart. Walk passes take the lanes in
-turn, one lane per pass granted. Fill checks use lane 0.
+P = 8 / ``NUM_MULTIPLIERS`` cycles apart, which is 8 cycles with one lane.
+With two lanes the walk passes take the lanes in turn, one lane per pass
+granted. Fill checks use lane 0.
 
 8.2 Lane Rule
 -------------
@@ -374,15 +384,15 @@ nodes that still lacks one, so the lane does not depend on the spacing of
 pads. The lane forms MAC = (H xor pad)[55:0] as soon as both are present
 and requests a MAC write of the held high half with the MAC in bits
 [503:448] and zeros in [511:504]. When several MAC writes wait, the parked
-register goes first, then lane 0, then lane 1.
+register goes first, then lane 0 and, with two lanes, lane 1.
 
 8.4 Keystream Requests
 ----------------------
 
 At most one request leaves per cycle, and ``ks_pad`` in cycle c+4 carries
-the pad of the request in cycle c. A shift register of destinations
-(lane 0, lane 1 or the parked register) steers each pad to its result. The
-requests come from three sources, as the table shows.
+the pad of the request in cycle c. A shift register of destinations (a
+lane or the parked register) steers each pad to its result. The requests
+come from three sources, as the table shows.
 
 .. list-table::
    :header-rows: 1
@@ -405,15 +415,15 @@ The request registers are loaded from the S5 register, which keeps the
 counter select and the wire to the north edge out of the S4 merge. The
 level-5 request waits four cycles so that it never meets the child request
 of the same pass on the port, and so that its pad arrives after the lane has
-formed the MAC of its previous result (7 cycles after that lane's previous
-pad with two lanes, 3 with one, each lane holding two pad registers). Leaf
+formed the MAC of its previous result (3 cycles after the lane's previous
+pad with one lane, 7 with two, each lane holding two pad registers). Leaf
 passes make no request, so the level-5 request never meets another one, and
 fill checks start only while no walk pass is in flight.
 
 8.5 Walk Timing
 ---------------
 
-The table gives the events of a walk of hitting nodes with two lanes, with
+The table gives the events of a walk of hitting nodes with one lane, with
 cycle 0 the acceptance of its line on an idle block.
 
 .. list-table::
@@ -431,23 +441,26 @@ cycle 0 the acceptance of its line on an idle block.
    * - 6 to 13
      - Leaf blocks b0 to b7 enter lane 0, high half to the write-back
        register in cycle 13
-   * - 9, 10
-     - Level-1 S5, keystream request for the leaf
-   * - 15
-     - Leaf pad loaded into lane 0
+   * - 10
+     - Level-1 pass S2, with four leaf blocks fed
+   * - 13, 14
+     - Level-1 S5 and snapshot, keystream request for the leaf
    * - 18
-     - Leaf H ready (S5+13), MAC write requested
+     - Leaf H ready (S5+13)
    * - 19
-     - Leaf MAC write (the level-4 read holds cycle 18)
-   * - 25
+     - Leaf pad loaded into lane 0, leaf MAC write
+   * - 45
      - Level-5 S5, root counter incremented
-   * - 26
-     - Next walk's leaf read, keystream request for the level-4 node
-   * - 29
+   * - 46
+     - Keystream request for the level-4 node
+   * - 49
      - Keystream request for the level-5 node (S5+4)
+   * - 50
+     - Next walk's leaf read
 
-Pass k of the walk reads in cycle 2+4k and writes in cycle 5+4k. A walk
-takes 24 cycles with two lanes and 48 with one.
+Pass k of the walk reads in cycle 2+8k and writes in cycle 5+8k, so a walk
+takes 48 cycles. With two lanes pass k reads in cycle 2+4k and writes in
+cycle 5+4k, and a walk takes 24 cycles.
 
 8.6 Parking
 -----------
@@ -465,7 +478,7 @@ A miss in a walk pass is seen at S5. The passes below level k stand with
 their counter writes, and the walk stops at k. One handler serves the
 stopped walk:
 
-1. It waits until both lanes are empty (the parked result aside). No node
+1. It waits until the lanes are empty (the parked result aside). No node
    with a pending MAC write can then be evicted, because the parked node is
    at level k-1 and the handler only installs levels k and above, which use
    other sets.
@@ -588,8 +601,8 @@ therefore delayed by at most one cycle by drain writes.
 When the core sees ``ENABLE`` low, the drain port stops accepting, and the
 lines already buffered are walked and leave as usual. The sweep begins once
 the buffer and the input register are empty, no walk or pass is in flight,
-both lanes and the parked register are empty, and a line is dirty. Once begun, it runs until no line
-is dirty. It steps a pointer over the 128 dirty bits, probes each dirty
+the lanes and the parked register are empty, and a line is dirty. Once
+begun, it runs until no line is dirty. It steps a pointer over the 128 dirty bits, probes each dirty
 line, writes it back from the probe's S5 data and clears its dirty bit at
 that S5. Walks do not issue while the sweep runs. If ``ENABLE`` is set again
 during the sweep, ``drain_ready`` rises and lines are accepted and grouped,
@@ -673,44 +686,54 @@ basis and processor interface do not apply here.
 16.1 Throughput
 ---------------
 
-With nodes hitting, a walk is six passes P cycles apart, so it takes 24
-cycles with two lanes and 48 with one. A run of four lines under one leaf
+With nodes hitting, a walk is six passes P cycles apart, so it takes 48
+cycles with one lane and 24 with two. A run of four lines under one leaf
 forms one group and one walk. A walk needs 18 macro cycles (six reads, six
-S5 writes and six MAC writes). With two lanes the reads fall on cycles
+S5 writes and six MAC writes). With one lane the reads fall on cycles
+0 mod 8 and the S5 writes on 3 mod 8, and the MAC writes take free cycles
+between them, so they never delay a read. With two lanes the reads fall on
 0 mod 4 and the S5 writes on 3 mod 4, and the MAC writes take the two free
-cycles of each period, so they never delay a read.
+cycles of each period.
 
-The figures measured by the testbench on the RTL are given in the table,
-with the targets.
+The limits for one lane are half the two-lane rates. The figures measured by
+the testbench on the RTL are given in the table, with the limits of each
+setting.
 
 .. list-table::
    :header-rows: 1
-   :widths: 34 14 14 14 24
+   :widths: 30 11 11 11 11 26
 
    * - Figure
-     - Two lanes
      - One lane
-     - Target (two lanes)
-     - Run
+     - Limit
+     - Two lanes
+     - Limit
+     - Testbench run
    * - ``shared_line_interval`` (cycles per line, runs of four)
+     - 11.92
+     - 16
      - 5.97
-     - 11.81
      - 8
      - ``+test=workload``
    * - ``unshared_line_interval`` (cycles per line)
-     - 24.00
      - 48.00
+     - 48
+     - 24.00
      - 24
      - ``+test=unshared``
    * - ``hit_latency`` (cycles)
      - 8
      - 8
      - 8
+     - 8
      - ``+test=workload``
 
-The one-lane figures come from ``tests/run_one_lane.sh``, which builds the
-same testbench with ``NUM_MULTIPLIERS`` = 1. One lane meets half the
-two-lane rate.
+The one-lane figures come from the bench check of the sign-off command
+(``signoff run --only bench``) on the RTL at d6742e2. The two-lane figures
+come from the full sign-off run on ``route_third`` (RTL at 13c70e8).
+``tests/run_two_lane.sh`` builds the same testbench with
+``NUM_MULTIPLIERS`` = 2 and checks a shortened workload against the
+two-lane limits.
 
 16.2 Latency
 ------------
@@ -731,11 +754,17 @@ miss, a running sweep and back-pressure on the line port add further delay.
 17.1 Size
 ---------
 
-The first synthesis of the full RTL (Yosys with the approved cells, flow
-stage ``make synth``) and its placement are run ``place_first`` in the run
-table of the repository. Run ``place_second`` repeats them on the present
-RTL, which differs only in the reset of one register. The table compares the
-plan's estimate with both runs, at SS with ideal clocks.
+The first synthesis of the full RTL had two lanes. It gave 78,950 cells, and
+its placement 81,459 instances (run ``place_second`` in the run table of the
+repository), both far above the plan's estimate of about 50,000 placed
+instances. ``NUM_MULTIPLIERS`` therefore takes the setting nearest the
+estimate, one lane, and the throughput limits halve (section 16.1). Nothing
+is added to or removed from the logic to approach the estimate.
+
+The table compares the plan's estimate with the two-lane run
+``place_second`` and with the one-lane synthesis (``make synth`` and
+``make floorplan`` at d6742e2), at SS. The one-lane block has not been
+placed yet, so its placed figures are not given.
 
 .. list-table::
    :header-rows: 1
@@ -743,73 +772,76 @@ plan's estimate with both runs, at SS with ideal clocks.
 
    * - Figure
      - Plan estimate
-     - ``place_first``
-     - ``place_second``
-   * - Standard cells after synthesis
+     - Two lanes, ``place_second``
+     - One lane, d6742e2
+   * - Standard cells after synthesis, ties and clock gates included
      - about 47,700
-     - 79,074
      - 78,950
+     - 65,778
    * - Of these, buffers from mapping (removed at the floorplan)
      -
-     - 11,352
      - 11,294
+     - 10,034
    * - Flops (``DFFHQNx1``, LVT)
      - 13,200
      - 15,006
-     - 15,006
+     - 13,254
    * - Clock gates (``ICGx1``)
      -
      - 78
-     - 78
+     - 76
    * - Standard-cell area after synthesis (um2)
      - 7,500
-     - 10,477
      - 10,461
-   * - The same without the mapping buffers (um2)
+     - 8,668
+   * - Standard-cell area without the mapping buffers (um2)
      -
-     - 9,906
      - 9,894
+     - 8,193.5
    * - Macro area (um2)
      - 9,510
      - 9,512
-     - 9,512
-   * - Placed instances, 5,935 taps included, before clock tree and hold
-       buffers
+     - 9,512.2
+   * - Tap and end cells at the floorplan
+     -
+     - 5,935
+     - 5,567
+   * - SLVT share
+     - at most 28%
+     - 0.0% (20 cells after placement)
+     - 0.00% after synthesis
+   * - Placed instances, taps included, before clock tree and hold buffers
      - about 50,000
-     - 81,610
      - 81,459
+     -
    * - Placed standard-cell area (um2)
      -
-     - 11,924.6
      - 11,908.7
-   * - SLVT cells after placement
-     - at most 28%
-     - 18 (0.0%)
-     - 20 (0.0%)
+     -
 
-The standard-cell count is far above the plan's estimate of about 50,000
-placed instances. Two hash lanes are kept nevertheless, because the
-throughput targets are set for two lanes and one lane gives half the rate
-(section 16.1). Clock-tree, hold and routing buffers will add to the placed
-count, which is not final.
+The areas after synthesis are those of the Liberty files, and the areas
+without the mapping buffers are taken at the floorplan from the cell
+outlines. Clock-tree, hold and routing buffers add to the placed count.
 
 17.2 Outline
 ------------
 
 The floorplan sizes the core from the synthesized cell area without the
 mapping buffers and the macro area, at the 48% starting utilization and a
-1:2 outline. For ``place_second``:
+1:2 outline. For the one-lane synthesis:
 
-* core area (9,894 + 9,512) / 0.48 = 40,429 um2,
-* width sqrt(40,429 / 2) = 142.18 um, snapped down to the 0.432 um grid
-  shared by sites, rows and M4 tracks, gives 142.128 um,
-* height 2 x 142.128 = 284.256 um, snapped down to the 2.16 um row grid,
-  gives 282.960 um.
+* core area (8,193.5 + 9,512.2) / 0.48 = 36,886.9 um2,
+* width sqrt(36,886.9 / 2) = 135.81 um, snapped down to the 0.432 um grid
+  shared by sites, rows and M4 tracks, gives 135.648 um,
+* height 2 x 135.648 = 271.296 um, snapped down to the 2.16 um row grid,
+  gives 270.000 um.
 
-The die adds 2.16 um on each side and is 146.448 um wide and 287.280 um
-tall. With the tap cells the utilization at the floorplan is 48.7%. The
-cell area of ``place_first`` gives the same outline. The plan's estimate was
-135 um by 270 um.
+The die adds 2.16 um on each side and is 139.968 um wide and 274.320 um
+tall (38,396 um2), as ``make floorplan`` at d6742e2 confirms. The die-area
+goal of 39,500 um2 leaves about 3% for changes of the synthesis settings.
+With the tap and end cells the utilization at the floorplan is 48.8%. The
+plan's estimate was 135 um by 270 um. The two-lane core of ``place_second``
+was 142.128 um by 282.960 um.
 
 17.3 Bands
 ----------
@@ -818,8 +850,9 @@ The core is cut into three bands along its height, following the data flow
 from the drain port through the cache to the hash lanes and the node port.
 The band heights take the shares 80, 105 and 85 of the core height, each
 snapped down to 2.16 um, with the north band taking the rest. The middle band
-must hold two data macros and four halos (2 x 46.80 + 4 x 2.16 = 102.24 um).
-The resulting bands are given below.
+must hold two data macros and four halos (2 x 46.80 + 4 x 2.16 = 102.24 um,
+103.68 um on the row grid). The bands of the one-lane floorplan
+(``make floorplan`` at d6742e2) are given below.
 
 .. list-table::
    :header-rows: 1
@@ -829,15 +862,15 @@ The resulting bands are given below.
      - Height
      - Contents
    * - South
-     - 82.08 um
+     - 79.92 um
      - Line macros under the middle band, entries, CAM, ingress and egress
        registers, register block, clock and reset entry at the bottom
    * - Middle
-     - 108.00 um
+     - 103.68 um
      - Four cache data macros in two columns, with the tag macros and the
        S3 to S5 logic in the channel between them
    * - North
-     - 92.88 um
+     - 86.40 um
      - Logic only: hash lanes, key powers, snapshots, pads, walk control,
        root, node port and fill buffer
 
@@ -909,21 +942,47 @@ shorter than 5.4 um are dropped.
 ---------------
 
 The cell rails are on M1 and M2. Each net has a 1.0 um vertical M9 strap
-every 5.4 um, and the M9 straps are the block's supply pins. The horizontal
-M8 straps are 0.36 um wide, 10.8 um apart, and each lies on a rail of its
-own net, which it joins directly. The other rails and the macros' M4 supply
-stripes reach M9 through via stacks of at most two cut columns. M3 to M7
-carry only signals, and signal routing is set to M2 to M7. Static IR drop
-must stay within 3% per rail with 3.5 mW per active 64x256 and 0.8 mW per
-64x28. It has not been computed yet.
+every 5.4 um, and the M9 straps are the block's supply pins. The rails and
+the macros' M4 supply stripes reach M9 through via stacks of at most two cut
+columns, which stand every 2.7 um along each rail. M3 to M7 carry only
+signals, and signal routing is set to M2 to M7.
 
-17.7 Timing and Clocks
-----------------------
+M8 carries neither straps nor signals. M8 straps joined to the rails under
+them put a via array along their whole length, with a strip on every layer
+from M3 to M7 that no vertical route could cross, and global routing kept an
+overflow of 78,948 (run record "Global route: via walls under the M8
+straps").
 
-The placed design (run ``place_second``) meets setup at the slow corner with
-ideal clocks, 40 ps of setup uncertainty and 5% derate (10% on the macros).
-The worst slack of each class of path is given below. The macro figures rest
-on the abstract timing model of the SRAM macros and are estimates.
+Static IR drop must stay within 3% per rail with 3.5 mW per active 64x256
+and 0.8 mW per 64x28. The drop measured by the sign-off command on the
+routed two-lane block is given below. The one-lane block has not been
+routed yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Figure
+     - Limit
+     - Two lanes, ``route_third``
+   * - Static drop on VDD
+     - 3%
+     - 1.68%
+   * - Static drop on VSS
+     - 3%
+     - 1.68%
+   * - Power at TT
+     -
+     - 57.3 mW
+
+17.7 Timing
+-----------
+
+The placed two-lane design (run ``place_second``) meets setup at the slow
+corner with ideal clocks, 40 ps of setup uncertainty and 5% derate (10% on
+the macros). The worst slack of each class of path is given below. The macro
+figures rest on the abstract timing model of the SRAM macros and are
+estimates.
 
 .. list-table::
    :header-rows: 1
@@ -954,15 +1013,63 @@ on the abstract timing model of the SRAM macros and are estimates.
      - +311.1
      - ``u_line_egress`` output clock gate
 
-The clock tree has not been built yet, so the following is still the plan.
-Each clock enters at the south edge, runs a trunk to the die centre and is
-balanced from there. The two trees are matched at the fast corner, and the
-register bits that cross between them are budgeted for hold buffers. The
-macro clock pins sit on a branch that arrives about 60 ps (about 35 ps at
-FF) before the registers that feed them, which meets the 50 ps macro input
-hold without buffers. It costs the same amount of setup on the macro inputs,
+17.8 Clock Trees
+----------------
+
+Each clock enters at the middle of the south edge. The flow's tree builder
+runs the top level of each tree from the port to the centre of its sinks
+and balances from there. The ``axi_clk`` tree holds 204 registers and the
+``clk`` tree 13,050, so a chain of buffers between the ``axi_clk``
+port and its tree root delays it until the two trees agree at the fast
+corner. The register bits that cross between the domains are budgeted for
+hold buffers.
+
+The SRAM clock pins are taken off the tree, and each is driven by a buffer
+of its own, hung on the tree net that puts the pin about 60 ps (about 35 ps
+at FF) ahead of the register mean. That meets the 50 ps macro input hold
+without buffers. It costs the same amount of setup on the macro inputs,
 which are short paths from registers beside the pins, and adds it to the
-macro reads (estimates until the clock tree is built).
+macro reads.
+
+The clock figures of the routed two-lane block (run ``route_third``,
+``make clock-report``) are given below. The limits are those of the
+project's own clock report.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 20 20
+
+   * - Figure
+     - Limit
+     - SS
+     - FF
+   * - ``clk`` mean insertion (ps)
+     -
+     - 479.4
+     - 277.7
+   * - ``clk`` skew (ps)
+     -
+     - 103.3
+     - 72.1
+   * - ``axi_clk`` mean insertion (ps)
+     -
+     - 462.6
+     - 271.9
+   * - ``axi_clk`` skew (ps)
+     -
+     - 14.5
+     - 13.1
+   * - ``axi_clk`` mean minus ``clk`` mean (ps)
+     - within 10 at FF
+     - -16.8
+     - -5.8
+   * - SRAM clock lead (ps)
+     - 60 +/- 15 at SS, 35 +/- 15 at FF
+     - 58.7 to 77.1
+     - 26.5 to 57.2
+
+The pins of ``u_data_high0`` and ``u_line_low`` lead by more than the
+limit at both corners.
 
 18. Model Checking
 ==================
