@@ -8,7 +8,7 @@ Todi-ITDB Integrity-Tree Drain Buffer
 Todi-ITDB sits beside one memory controller of the secure-enclave client CPU
 and handles the lines that the last-level cache drains toward enclave memory.
 Each line is given a new 56-bit version, taken from the leaf counter of a
-counter tree, and the tree is kept consistent: every written node carries a
+counter tree, and the tree is kept consistent. Every written node carries a
 MAC over its counters, its address and the parent counter that counts it.
 The block is one flat level, ``todi_itdb``, on ASAP7 at 800 MHz with the
 approved cell set.
@@ -152,14 +152,15 @@ clocks run at 10 ns (100 MHz). The tester drives ``axi_clk`` in phase with
 ``axi_clk`` as a clock of its own port.
 
 Scan is full. Every flop is a scan flop, in 16 chains stitched after global
-placement, and no chain mixes the two clock domains. Chains 0 to 14 hold
-the ``clk`` flops in equal slices from west to east, and chain 15 the
+placement, and no chain mixes the two clock domains. Chains 0 to 14 hold the
+``clk`` flops in equal slices from west to east, and chain 15 the
 ``axi_clk`` flops. The one-lane synthesis has 13,050 ``clk`` flops and 204
 ``axi_clk`` flops, so every chain of ``clk`` flops is 870 long. Each stage
-shifts from QN into the next scan input, so a chain of odd length inverts. ``scan_en`` drives the test enable of every clock
-gate and forces the chip enable of every macro low. ``scan_in`` is not read
-by the RTL and ``scan_out`` is tied low there, and the chains are connected
-by the scan stage of the flow.
+shifts from QN into the next scan input, so a chain of odd length inverts.
+``scan_en`` drives the test enable of every clock gate and forces the chip
+enable of every macro low. ``scan_in`` is not read by the RTL and
+``scan_out`` is tied low there, and the chains are connected by the scan
+stage of the flow.
 
 5. Tree and Addressing
 ======================
@@ -302,8 +303,8 @@ fixed pipeline. The stages are listed below.
        outputs, ``group_take`` for a leaf pass
    * - S4
      - Tag compare, way select, and the increments computed for both ways
-       beside the compare: +1 on every slot of the group for a leaf pass,
-       +1 on the child slot for an ancestor pass
+       beside the compare (+1 on every slot of the group for a leaf pass,
+       +1 on the child slot for an ancestor pass)
    * - S5
      - Counter write of the merged node to the hit way, snapshot into a hash
        lane, versions to the buffer for a leaf pass, source of the
@@ -344,7 +345,7 @@ traffic does not reach.
 8.1 Walks
 ---------
 
-A walk serves one group: the leaf pass increments every slot of the group,
+A walk serves one group. Its leaf pass increments every slot of the group,
 and the passes at levels 1 to 5 each increment the one child slot. The
 level-5 pass also increments root counter I_5. Groups are walked in the
 order in which they opened, and one walk is in flight at a time. It owns
@@ -363,11 +364,11 @@ A walk pass may issue on its lane when, at its S5, the lane's snapshot
 register will be free and the lane's previous result will have had its pad
 requested (or will have been parked). That result's MAC write must land
 before the last block of the new snapshot enters the multiplier, because the
-write-back register reloads then. The first condition is checked at issue:
-the lane must have fed at least four of its eight blocks. The second follows
-from the pass spacing and is not checked in logic. The MAC write of a result
-is made by S5+15 of its pass, with one lane or two, and the write-back
-register reloads at S5+16 at the earliest.
+write-back register reloads then. The first condition is checked at issue,
+where the lane must have fed at least four of its eight blocks. The second
+follows from the pass spacing and is not checked in logic. The MAC write of
+a result is made by S5+15 of its pass, with one lane or two, and the
+write-back register reloads at S5+16 at the earliest.
 
 8.3 Hash Lanes
 --------------
@@ -485,14 +486,14 @@ stopped walk:
 2. It probes upward from level k+1 until a level j hits, or takes the root
    (j = 6). The parent counter c of the level j-1 node comes from the hit
    node or from the root.
-3. For i = j-1 down to k: if c is zero the node is all zero, with no read and
-   no check. Otherwise it reads node i, holds the response in the fill
-   buffer, hashes it in lane 0 and requests the pad for (node address, c) in
-   the same cycle. The check result comes 14 cycles after the snapshot. The
-   handler then probes the set of node i, takes an invalid way or else the
-   LRU way, writes the victim back from the probe's S5 data if it is valid
-   and dirty, and installs node i clean in one cycle. The counter of node
-   i-1 in node i becomes c.
+3. For each level i from j-1 down to k, a node whose c is zero is all
+   zero, with no read and no check. Otherwise the handler reads node i,
+   holds the response in the fill buffer, hashes it in lane 0 and requests
+   the pad for (node address, c) in the same cycle. The check result comes
+   14 cycles after the snapshot. The handler then probes the set of node i,
+   takes an invalid way or else the LRU way, writes the victim back from
+   the probe's S5 data if it is valid and dirty, and installs node i clean
+   in one cycle. The counter of node i-1 in node i becomes c.
 4. The walk resumes at level k with the install grant, and its pass now
    hits. A resumed leaf pass keeps the group id and mask sampled at its first
    S3 and does not raise ``group_take`` again.
@@ -584,7 +585,7 @@ The drain buffer is a circular FIFO and the output takes only its head, so
 every line, inside or outside the region, leaves in acceptance order. The
 head is read when it is versioned, or in the S5 cycle that versions its
 group, because the group id is the entry of its first line (bypass). The
-output has three stages: E0 reads the line macros, E1 registers the data
+output has three stages. E0 reads the line macros, E1 registers the data
 with the address and version, and E2 is the line out register, which holds
 while ``line_ready`` is low. A read is issued only when E1 is sure to be free
 when the data arrives, so the output carries at most one line every two
@@ -602,11 +603,11 @@ When the core sees ``ENABLE`` low, the drain port stops accepting, and the
 lines already buffered are walked and leave as usual. The sweep begins once
 the buffer and the input register are empty, no walk or pass is in flight,
 the lanes and the parked register are empty, and a line is dirty. Once
-begun, it runs until no line is dirty. It steps a pointer over the 128 dirty bits, probes each dirty
-line, writes it back from the probe's S5 data and clears its dirty bit at
-that S5. Walks do not issue while the sweep runs. If ``ENABLE`` is set again
-during the sweep, ``drain_ready`` rises and lines are accepted and grouped,
-but their walks start after the sweep ends.
+begun, it runs until no line is dirty. It steps a pointer over the 128 dirty
+bits, probes each dirty line, writes it back from the probe's S5 data and
+clears its dirty bit at that S5. Walks do not issue while the sweep runs. If
+``ENABLE`` is set again during the sweep, ``drain_ready`` rises and lines
+are accepted and grouped, but their walks start after the sweep ends.
 
 ``STATUS.IDLE`` reads 1 when no line is buffered, no pass, walk, fill, MAC
 write, pad or write-back is pending, no sweep is running, no line is dirty
@@ -754,9 +755,10 @@ miss, a running sweep and back-pressure on the line port add further delay.
 17.1 Size
 ---------
 
-The first synthesis of the full RTL had two lanes. It gave 78,950 cells, and
-its placement 81,459 instances (run ``place_second`` in the run table of the
-repository), both far above the plan's estimate of about 50,000 placed
+The full RTL was first synthesized and placed with two lanes (runs
+``place_first`` and ``place_second`` in the run table of the repository).
+Run ``place_second`` gave 78,950 cells after synthesis and 81,459 placed
+instances, both far above the plan's estimate of about 50,000 placed
 instances. ``NUM_MULTIPLIERS`` therefore takes the setting nearest the
 estimate, one lane, and the throughput limits halve (section 16.1). Nothing
 is added to or removed from the logic to approach the estimate.
@@ -871,8 +873,8 @@ must hold two data macros and four halos (2 x 46.80 + 4 x 2.16 = 102.24 um,
        S3 to S5 logic in the channel between them
    * - North
      - 86.40 um
-     - Logic only: hash lanes, key powers, snapshots, pads, walk control,
-       root, node port and fill buffer
+     - Hash lanes, key powers, snapshots, pads, walk control, root, node
+       port and fill buffer, with no macro
 
 The 512-bit node loop (macro output, way select, increment, write port)
 closes inside the middle channel, and the snapshots sit at the channel's
