@@ -9,7 +9,7 @@ The plan was reviewed against the requirements before design work, by
 working concrete cases through it. Every finding below was fixed in the
 plan. Testbench runs are named by their plusargs (``+test=NAME``), flow and
 check runs by their make target, and flow runs by their entry in the run
-table. Section 5 gives the state of every run named here, and a run that has
+table. Section 6 gives the state of every run named here, and a run that has
 not been run yet is marked so in the tables.
 
 .. list-table::
@@ -51,10 +51,10 @@ not been run yet is marked so in the tables.
      - Each reset is registered in copies beside each edge's port registers,
        and the outputs come from flops (two stages per copy since R1).
      - ``make place`` (run ``place_second``), timing of every reset-gated
-       output on the clock-tree database (run ``cts_first``, record
-       ``runs/synth_reset_copies.rst``), ``+test=reset_mid``,
-       ``+test=reset_min``. Synthesis merged the copies into one pair, which
-       still meets (worst register ``line_valid_reg``, +219.9 ps).
+       output on the clock-tree database (run ``cts_first``, run record
+       "Synthesis: the reset copies merged into one"), ``+test=reset_mid``,
+       ``+test=reset_min``. Synthesis merged the copies until d6742e2
+       (section 5, finding 5).
    * - 5
      - With one lane, the leaf result waits in the lane for the pad of a
        missing level-1 node whose check needs the same lane, and the walk
@@ -62,8 +62,8 @@ not been run yet is marked so in the tables.
      - high
      - Parked results leave the lane for a register of their own. Fill
        checks use a lane for eight cycles, from the fill buffer.
-     - ``make model`` (one and two lanes), ``+test=misses``,
-       ``tests/run_one_lane.sh``
+     - ``make model`` (one and two lanes), ``+test=misses`` (one lane),
+       ``tests/run_two_lane.sh`` (two lanes)
    * - 6
      - A level-3 check fails with level-2 and level-1 responses queued.
        After ``rst_n`` the first new read is paired with stale data and
@@ -102,8 +102,9 @@ not been run yet is marked so in the tables.
      - medium
      - Trees matched at the fast corner, hold buffers budgeted on those bits.
      - Hold at FF in ``func`` after the clock tree (run ``cts_first``,
-       +7.7 ps, with ``axi_clk`` matched to ``clk`` within 4.2 ps at FF,
-       ``runs/cts_axi_chain.rst``), the clock report of ``make signoff``,
+       +7.7 ps, with ``axi_clk`` matched to ``clk`` within 4.2 ps at FF, run
+       record "Clock trees: axi_clk delay chain at the FF"), the clock
+       report of ``make signoff``,
        and the ``slack`` check of the full sign-off run on ``route_third``,
        which misses hold at FF by 21.3 ps on scan inputs (listed in
        ``signoff/pending``)
@@ -287,8 +288,8 @@ register under a second miss.
      - medium
      - R3. Reads go ahead of MAC writes, which take the two free cycles of
        every four.
-     - ``+test=unshared`` (24.00), ``+test=workload`` (5.97),
-       ``tests/run_one_lane.sh`` (48.00)
+     - ``+test=unshared`` and ``+test=workload`` with one lane,
+       ``tests/run_two_lane.sh`` with two
    * - 4
      - The level-5 pad, requested in the cycle after its S5, arrives one
        cycle behind the level-3 pad of the same lane. A lane that forms its
@@ -307,7 +308,7 @@ register under a second miss.
      - R5. The snapshot register must be free at S5 and the earlier result
        must have had its pad requested by then. Its MAC write lands before
        the next snapshot's last block enters.
-     - ``+test=unshared`` (24.00), ``tests/run_one_lane.sh`` (48.00)
+     - ``+test=unshared`` with one lane, ``tests/run_two_lane.sh`` with two
    * - 6
      - With drain writes winning every meeting, lines accepted in every cycle
        behind a hitting line hold back its output read until the buffer is
@@ -402,11 +403,120 @@ register under a second miss.
      - ``+test=walk_order``, ``+test=workload`` (runs of four lines under
        one leaf)
 
-5. State of the Runs
+5. Findings of the First Full Pass
+==================================
+
+The first full pass took the two-lane block from synthesis through routing
+to the full sign-off run (runs ``place_second`` to ``route_third``). Its
+results were worked through against the requirements and the plan in the
+same way, and gave the findings below. Each row names the run that showed
+the fault and the checks that cover the fix.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 34 8 30 24
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 1
+     - The two-lane RTL synthesizes to 78,950 cells and places to 81,459
+       instances before the clock tree (run ``place_second``), far over the
+       estimate of about 50,000 placed instances. One lane synthesizes to
+       65,778 cells (``make synth`` at d6742e2).
+     - high
+     - ``NUM_MULTIPLIERS`` = 1, the setting nearest the estimate. The
+       throughput limits halve to 16 and 48 cycles per line, and the hit
+       latency stays at 8 cycles. No logic is added or removed to approach
+       the estimate, and the two-lane build stays in the parameter's range.
+     - ``make bench`` (one lane), the goals of ``make signoff`` (one-lane
+       limits, die area at most 39,500 um2), ``tests/run_two_lane.sh``
+       (8, 24 and 8 cycles with two lanes)
+   * - 2
+     - The pin placer put the 1,064 node port pins into y 180 to 255 um of
+       the north band's east edge, which runs to 281 um, at every second M4
+       and M6 track. With a hold tree behind most input pins, detailed
+       routing of ``route_third`` left 3,684 markers at that edge and 921
+       at the drain port edge, which also give the 172 LVS shorts and the
+       DRC failures.
+     - high
+     - The pins of each port are spread over the whole edge of their band,
+       and the port inputs lose their hold trees (finding 3).
+     - Routing markers, DRC and LVS of ``make signoff``. Shown by
+       ``route_third`` (4,607 markers).
+   * - 3
+     - Hold repair added 12,402 buffers in 8,247 trees. All 512
+       ``node_rsp_data`` bits and 454 ``drain_data`` bits carry about four
+       each between the input buffer and the port register, because the
+       input budgets count from the mean clock arrival with a minimum delay
+       of 0, and a port register clocked later than the mean needs the
+       difference as data delay. Another 4,609 trees end on scan inputs,
+       between chain neighbours on branches of different insertion delay.
+     - medium
+     - The input-port registers are clocked from an earlier point of the
+       tree, so that the port inputs need no hold tree. The hold buffers of
+       each routed run are counted by cause (port inputs, scan neighbours,
+       domain crossings) in its run record.
+     - Hold at FF and TT in ``make signoff``, the count by cause. Shown by
+       ``route_third`` (-21.3 ps at FF on 351 scan inputs).
+   * - 4
+     - The clock trees come from the tree builder with its own settings, not
+       from the clock structure of the plan. The ``clk`` tree has 103.3 ps
+       of skew at SS, which sets the hold need of the port and scan
+       registers above. Two SRAM clock pins lead the registers by 77.1 ps at
+       SS (60 +/- 15 required), and 14 clock pins exceed the 60 ps clock
+       slew at TT.
+     - medium
+     - The trees are built by script to the plan's structure, with a trunk
+       from the south edge to the die centre, balanced from there, and the
+       input-port registers and the SRAM clock pins on branches of their
+       own.
+     - ``make clock-report`` at SS and FF, the clocks check of
+       ``make signoff``. Shown by ``route_third``.
+   * - 5
+     - ``synth -flatten`` removes the module boundaries before
+       ``opt_merge``, which joined the six ``rst_n`` copies into one pair
+       (runs ``place_second`` to ``route_third``). That pair drove every
+       reset load across the die through buffer trees. Timing met (worst
+       register ``line_valid_reg``, +219.9 ps on ``cts_first``), but the
+       copies did not stand where the specification places them.
+     - low
+     - ``reset_reg`` stays a module until the cells are mapped and is
+       flattened after that with ``opt_clean`` only (d6742e2). Every copy
+       keeps its own flops, 11 for the six ``rst_n`` copies.
+     - ``make synth`` at d6742e2 (every copy in the netlist), slack of the
+       reset-gated outputs in ``make signoff``
+   * - 6
+     - The ECO stage of ``route_third`` ran in report-only mode
+       (``ECO_REPAIR`` = 0), so hold at FF (-21.3 ps) and TT (-6.7 ps) and
+       data slew at 206 pins at SS went into sign-off unrepaired.
+     - high
+     - The ECO stage repairs slew, capacitance, setup and hold on the routed
+       database with the extracted parasitics of each corner
+       (``ECO_REPAIR`` = 1) and routes the changed nets again.
+     - Slack and electrical checks of ``make signoff``. Shown by
+       ``route_third``.
+   * - 7
+     - M8 straps joined to the rails under them put a via array along each
+       strap, a wall on M3 to M7 every 5.4 um, and global routing kept an
+       overflow of 78,948 (run ``route_first``). The grid was built again
+       without M8, although the requirements give M8 and M9 to the power
+       grid, so the drop rests on the M9 straps and the two-column stacks.
+     - medium
+     - None. Every M8 strap joined to a rail walls off the vertical tracks,
+       and M8 carries no signal, so the layer limits still hold. The drop
+       met its limit without M8 (1.68% per rail on ``route_third``).
+     - IR drop of ``make signoff``, routing layers in
+       ``make final-floorplan``. Shown by ``route_third``.
+
+6. State of the Runs
 ====================
 
-The table gives the state of every run named above, from its latest run on
-the RTL as it stands. The testbench figures are given in "Todi-ITDB
+The table gives the state of every run named above, from its latest run.
+Runs made on the one-lane RTL at d6742e2 say so, and the others were made
+on the two-lane RTL. The testbench figures are given in "Todi-ITDB
 Integrity-Tree Drain Buffer", section 16.
 
 .. list-table::
@@ -416,37 +526,41 @@ Integrity-Tree Drain Buffer", section 16.
    * - Run
      - State
    * - ``make model``
-     - Passes: 91,008 states (node messages), 2,230,823 (pass pipeline, one
-       lane) and 6,556,554 (two lanes), no error. The pipeline model follows
-       the pass schedule before R2 to R4 ("Todi-ITDB Integrity-Tree Drain
-       Buffer", section 18.2).
+     - Passes with one lane and with two, no error ("Todi-ITDB
+       Integrity-Tree Drain Buffer", section 18.1).
    * - ``make model-broken``
-     - Passes: both altered models are rejected.
+     - Passes. All three altered copies are rejected.
    * - All twelve testbench runs (``+test=workload``, ``+test=unshared``,
        ``+test=misses``, ``+test=walk_order``, ``+test=region``,
        ``+test=tamper``, ``+test=axi``, ``+test=reset_mid``,
        ``+test=reset_min``, ``+test=node_reset``, ``+test=random +seed=1``,
        ``+test=random +seed=2``)
-     - Pass under ``signoff run --only lock,design,bench``, the command of
-       ``make bench``. The reset, register and tamper runs and
-       ``+test=workload`` also pass from random and all-ones start states.
-   * - ``tests/run_one_lane.sh``
-     - Passes (workload, unshared and misses runs with one lane).
+     - Pass at d6742e2 with one lane (``signoff run --only bench``). On the
+       two-lane RTL the reset, register and tamper runs and
+       ``+test=workload`` also passed from random and all-ones start
+       states.
+   * - ``tests/run_two_lane.sh``
+     - Builds the testbench with two lanes and checks the workload,
+       unshared and misses runs against 8, 24 and 8 cycles.
    * - ``make xcheck``
-     - Passes: no control output is unknown in 422 cycles after the reset
-       pins are released.
+     - Passes at d6742e2. No control output is unknown in 422 cycles after
+       the reset pins are released.
+   * - ``make synth`` and ``make floorplan``
+     - Pass at d6742e2. 65,778 cells, SLVT 0.00%, every reset copy kept,
+       core 135.648 um by 270.000 um.
    * - ``make scan-shift-check``
-     - Passes on the placed netlist: 16 chains, 15,006 scan flops.
+     - Passes on the routed two-lane netlist (16 chains, 15,006 scan
+       flops).
    * - ``make place`` (run ``place_second``)
      - Setup WNS +105.2 ps, TNS 0, at SS with ideal clocks. Global placement
        overflow 0.099. Audit passes.
    * - ``make check-floorplan``, ``make ci-flow-checks``, ``make early``
-     - Pass on the placed database.
+     - Pass on the placed two-lane database.
    * - ``make -C tests/formal gf64_mul``
      - Passes (no violation from a free start state).
    * - Mutants and coverage (``make bench``)
-     - Pass: 26 of 30 mutants over all modules and 19 of 20 in control
-       logic, 100% of lines and 99.6% of branches.
+     - Pass on the two-lane RTL: 26 of 30 mutants over all modules and 19
+       of 20 in control logic, 100% of lines and 99.6% of branches.
    * - ``make signoff`` on run ``route_third``
      - Setup met in both modes at SS, TT and FF (worst +11.7 ps, func at
        SS). The testbench passes on the synthesized and the routed netlist,

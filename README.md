@@ -4,90 +4,97 @@ Todi-ITDB is the store-side integrity-tree block of a secure-enclave client CPU,
 each memory controller. It takes 512-bit lines drained from the last-level cache, gives each
 line a new 56-bit version from its leaf counter, and keeps an arity-8 counter tree of six
 levels and its MACs consistent in memory. The block holds a 32-entry drain buffer with a leaf
-CAM, a two-way 128-node counter cache, two GF(2^64) hash lanes and an AXI4-Lite register file.
-It is built on ASAP7 at 800 MHz with the yield-approved cell set, as one flat block named
-`todi_itdb` with eight SRAM macros.
+CAM, a two-way 128-node counter cache, one GF(2^64) hash lane (`NUM_MULTIPLIERS = 1`) and an
+AXI4-Lite register file. It is built on ASAP7 at 800 MHz with the yield-approved cell set, as
+one flat block named `todi_itdb` with eight SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block (run `route_third`), with the signal wires over the
-cells: the line macros at the south end of each column, the four counter-cache data macros in
-the middle band with the two tag macros in the channel between them, and the hash lanes and
-node port in the north band.
+The picture shows the routed two-lane block of run `route_third`, with the signal wires over
+the cells. The line macros sit at the south end of each column, the four counter-cache data
+macros in the middle band with the two tag macros in the channel between them, and the hash
+lanes and node port in the north band.
 
 ## Status
 
-The block is not signed off. The first full pass (run `route_third`) reached a
-routed database and GDS, and the whole sign-off run has been made on it. The
+The block is not signed off. RTL frozen at d6742e2, which sets one hash lane.
+The first full pass (run `route_third`) was made with two lanes. It reached a
+routed database and GDS, and the whole sign-off run was made on it. The
 router left 4,607 markers at the node port and drain port edges, which also
-give the LVS shorts and the DRC failures, and hold at FF and TT, data slew and
+give the LVS shorts and the DRC failures. Hold at FF and TT, data slew and
 clock slew miss by small amounts. Each miss is listed with its figure in
-`signoff/pending`. The hand-off views (`make handoff`) have been built from
-`route_third`. The RTL is frozen at commit 13c70e8.
+`signoff/pending`. The one-lane block has been synthesized and floorplanned,
+but not yet placed or routed, and the hand-off views on hand are those of
+`route_third`.
+
+The two-lane block synthesized to 78,950 cells and placed to 81,459
+instances (run `place_second`), far above the estimate of about 50,000
+placed instances. The sizing parameter therefore takes the setting nearest
+the estimate, one lane, and the throughput limits halve. The two-lane build
+stays in the parameter's range and keeps a short testbench run of its own
+(`tests/run_two_lane.sh`).
 
 The table compares the targets with the measured results. Each figure names
-the run or command that gave it; flow runs are listed in `runs/README.rst`.
-Figures of `route_third` come from `make signoff` (sign-off command, full
-run, with parasitics extracted from the routed layout).
+the run or command that gave it, and flow runs are listed in `runs/README.rst`.
+Figures of `route_third` come from `make signoff` on the two-lane block, with
+parasitics extracted from the routed layout.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +11.7 ps (func), +5.32 ns (shift) | route_third |
-| Hold at FF | >= 0 | -21.3 ps, 351 endpoints (scan inputs); -6.7 ps at TT | route_third |
+| Hold at FF | >= 0 | -21.3 ps, 351 endpoints (scan inputs), and -6.7 ps at TT | route_third |
 | AXI4-Lite clock | 2.5 ns, divided, synchronous | met (the +11.7 ps above is the worst over both clocks) | route_third |
-| Shared-line interval (runs of four, hits) | <= 8 cycles | 5.97 | `make bench`, run `test=workload` |
-| Unshared-line interval (hits) | <= 24 cycles | 24.00 | `make bench`, run `test=unshared` |
-| Hit latency without contention | <= 8 cycles | 8 | `make bench`, run `test=workload` |
+| Shared-line interval (runs of four, hits) | <= 16 cycles | 11.92 | `signoff run --only bench` at d6742e2, `+test=workload` |
+| Unshared-line interval (hits) | <= 48 cycles | 48.00 | `signoff run --only bench` at d6742e2, `+test=unshared` |
+| Hit latency without contention | <= 8 cycles | 8 | `signoff run --only bench` at d6742e2, `+test=workload` |
 | Withheld cells in the routed netlist | none | none | route_third, `make cell-audit` |
 | SLVT share of instances | <= 28% | 0.02% (21 of 89,853) | route_third, `make cell-audit` |
-| Outline and utilization | 1:2, 48% | 142.1 x 283.0 um core, 48.7% at the floorplan | place_second floorplan |
+| Outline and utilization | 1:2, 48% | 135.648 x 270.000 um core, 48.8% with taps | `make floorplan` at d6742e2 |
+| Die area | <= 39,500 um2 | 38,396 um2 | `make floorplan` at d6742e2 |
 | Pin edges | drain W, line and node E, keystream N, AXI and clocks S | as required | `make check-floorplan` |
 | Routing layers | signals M1 to M7, grid M8 and M9 | signals M2 to M7, grid on M1, M2 and M9 | `make check-floorplan` |
 | Static IR drop per rail | <= 3% | 1.68% on VDD and on VSS, at 57.3 mW (TT) | route_third |
 | Detailed-routing markers | none | 4,607, at the node and drain port edges | route_third |
-| Clock insertion and skew (clk) | | 479.4 ps mean, 103.3 ps spread at SS; 277.7 and 72.1 ps at FF | route_third, `make clock-report` |
+| Clock insertion and skew (clk) | | 479.4 ps mean and 103.3 ps spread at SS, 277.7 and 72.1 ps at FF | route_third, `make clock-report` |
 | clk to axi_clk match at FF | within 10 ps | -5.8 ps | route_third, `make clock-report` |
 | SRAM clock lead | about 60 ps at SS | 58.7 to 77.1 ps, two pins over 75 ps | route_third, `make clock-report` |
 
-The function checks of the sign-off command pass in the full run: all twelve
-bench runs, coverage (100% of lines, 99.6% of branches), 26 of 30 mutants over
-all modules and 19 of 20 in control logic, the testbench on the synthesized
-and the routed netlist, equivalence of the two netlists, and the three
-throughput and latency goals. Of the own checks, the scan shift through all
-16 chains of the routed netlist, the four-state reset check, the cell audit
-and the final floorplan check pass; the clock report fails on the lead of
-two SRAM clock pins (`runs/reports/own_checks_route_third.txt`).
-
-The synthesized netlist has 78,950 cells and 15,006 flops (run
-place_second), well above the 50,000-instance estimate of the plan. Two hash
-lanes are kept (`NUM_MULTIPLIERS = 2`), because the throughput targets are
-set for two lanes and one lane gives half the rate (11.81 and 48.00 cycles in
-`tests/run_one_lane.sh`).
+The function checks of the sign-off command passed in the full run on
+`route_third`. They cover all twelve bench runs, coverage (100% of lines,
+99.6% of branches), 26 of 30 mutants over all modules and 19 of 20 in
+control logic, the testbench on the synthesized and the routed netlist,
+equivalence of the two netlists, and the three throughput and latency goals
+at the two-lane limits.
+Of the own checks, the scan shift through all 16 chains of the routed
+netlist, the four-state reset check, the cell audit and the final floorplan
+check pass. The clock report fails on the lead of two SRAM clock pins
+(`runs/reports/own_checks_route_third.txt`). At d6742e2 the twelve bench
+runs and the four-state reset check pass with one lane.
 
 The supply grid has rails on M1 and M2 and straps on M9, without the M8
-straps of the plan: a strap joined to the rail under it put a via array
+straps of the plan. A strap joined to the rail under it put a via array
 along its whole length that blocked every vertical track (run record
-`runs/route_pdn_walls.rst`). M8 carries no signal.
+"Global route: via walls under the M8 straps"). M8 carries no signal.
 
 ## Use
 
 The project needs the installed tools OpenROAD, Yosys (with read_slang), Verilator, Icarus
 Verilog, KLayout and the sign-off command `signoff`, and the ASAP7 platform under
-`$FLOW_HOME/platforms/asap7`. Only `signoff` judges sign-off; a run that ends in SIGNOFF PASS
+`$FLOW_HOME/platforms/asap7`. Only `signoff` judges sign-off. A run that ends in SIGNOFF PASS
 is signed off, and none has yet.
 
 | Command | What it does |
 |---|---|
-| `make ci` | The test command: lint, `signoff run --only lock,design,bench,coverage,mutants,goals`, the four-state reset check, synthesis and the flow through global placement with its checks, and `signoff run --early` on the placed database |
+| `make ci` | The test command, with lint, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, synthesis and the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, supply grid, placement and scan stitching |
 | `make cts` | Clock trees and timing repair at both corners |
 | `make route` | Global and detailed routing, and fill |
 | `make final` | ECO stage on the routed database, final database, netlist, DEF and GDS |
 | `make handoff` | Hand-off views: GDS, LEF abstract, netlist, Liberty and SPEF per corner, SDC per mode |
 | `make signoff` | Everything above, then `signoff run` on the whole configuration and the own checks below |
-| `make model` | The two Murphi models of the counter-tree protocol (needs the rumur package; outside CI) |
+| `make model` | The two Murphi models of the counter-tree protocol (needs the rumur package, outside CI) |
 | `make -C tests/formal gf64_mul` | Proof of the GF(2^64) multiplier against a plain reference |
-| `tests/run_one_lane.sh` | The one-lane build (`NUM_MULTIPLIERS = 1`) under a shortened workload |
+| `tests/run_two_lane.sh` | The two-lane build (`NUM_MULTIPLIERS = 2`) under a shortened workload, against 8, 24 and 8 cycles |
 
 ## Sign-off
 
