@@ -87,8 +87,9 @@ not been run yet is marked so in the tables.
        ``rst_n``. ``irq`` is registered from the core's bit.
      - ``+test=tamper``, ``+test=region``, ``+test=reset_mid``
    * - 9
-     - Node port pins behind the way-1 macro column: 1,024 data nets over
-       macros that block M1 to M4, with about 914 usable M6 tracks.
+     - With the node port pins behind the way-1 macro column, 1,024 data
+       nets cross macros that block M1 to M4, over about 914 usable M6
+       tracks.
      - medium
      - Node port pins on the east edge of the north band, buses entering the
        channel from its north end.
@@ -245,11 +246,11 @@ answers a failing case or has the reason given.
 A further review of the plan as revised by C1 to C8 worked the pass
 schedule, the resets and the register rules through cycle by cycle, and
 reported the fourteen findings below. Each is answered by an item of a
-second revision (R1 to R13), which the specification and the RTL follow. The same
-review found no fault in the set mapping, the node offsets, the pin counts
-per edge, the ``drain_ready`` threshold, the 8-cycle hit latency on an idle
-block, the miss handler's order under node-port back-pressure, or the parked
-register under a second miss.
+second revision (R1 to R13), which the specification and the RTL follow. The
+same review found no fault in the set mapping, the node offsets, the pin
+counts per edge, the ``drain_ready`` threshold, the 8-cycle hit latency on
+an idle block, the miss handler's order under node-port back-pressure, or
+the parked register under a second miss.
 
 .. list-table::
    :header-rows: 1
@@ -559,13 +560,14 @@ Integrity-Tree Drain Buffer", section 16.
    * - ``make -C tests/formal gf64_mul``
      - Passes (no violation from a free start state).
    * - Mutants and coverage (``make bench``)
-     - Pass on the two-lane RTL: 26 of 30 mutants over all modules and 19
-       of 20 in control logic, 100% of lines and 99.6% of branches.
+     - Pass on the two-lane RTL, with 26 of 30 mutants over all modules and
+       19 of 20 in control logic, 100% of lines and 99.6% of branches.
    * - ``make signoff`` on run ``route_third``
      - Setup met in both modes at SS, TT and FF (worst +11.7 ps, func at
        SS). The testbench passes on the synthesized and the routed netlist,
        which are proved equal. Static IR drop 1.68% on each rail at 57.3 mW.
-       Open: 4,607 routing markers at the node and drain port edges, with
-       the DRC rules and 172 LVS shorts that come from them, hold at FF
-       (-21.3 ps) and TT (-6.7 ps), data slew at 206 pins and clock slew at
-       14 clock pins. Every miss is listed in ``signoff/pending``.
+       Still open are 4,607 routing markers at the node and drain port
+       edges, with the DRC rules and 172 LVS shorts that come from them,
+       hold at FF (-21.3 ps) and TT (-6.7 ps), data slew at 206 pins and
+       clock slew at 14 clock pins. Every miss is listed in
+       ``signoff/pending``.

@@ -173,9 +173,9 @@ The parent may leave them driven by the engine or tie them off.
 
 Pins on the west and east edges are on M4 and M6, and pins on the north and
 south edges on M5 and M7. They stand at least two tracks apart, in bus order
-along the edge. The pin regions of the one-lane floorplan (``make
-floorplan`` at d6742e2) are given below, measured from the lower left corner
-of the die. The LEF abstract gives the place of every pin.
+along the edge. The pin regions of the one-lane floorplan
+(``make floorplan`` at d6742e2) are given below, measured from the lower
+left corner of the die. The LEF abstract gives the place of every pin.
 
 .. list-table::
    :header-rows: 1

@@ -292,9 +292,9 @@ node request that is already offered stays offered until it is taken.
 ``drain_ready`` is a registered output. Its next state is 1 when all of the
 following hold in the current cycle:
 
-* the core accepts lines (``accept_enable``: core out of reset, ``ENABLE``
-  seen by the core, key powers ready, ``KEY_VALID`` set, no integrity error,
-  not the key-load cycle),
+* the core accepts lines (``accept_enable``), which needs the core out of
+  reset, ``ENABLE`` seen by the core, the key powers ready, ``KEY_VALID``
+  set, no integrity error and a cycle other than the key-load cycle,
 * the output read has not lost the line macros to a drain write in this
   cycle (section 8),
 * the number C of valid entries plus the input register is at most 29 when a

@@ -90,7 +90,7 @@ is signed off, and none has yet.
 | `make cts` | Clock trees and timing repair at both corners |
 | `make route` | Global and detailed routing, and fill |
 | `make final` | ECO stage on the routed database, final database, netlist, DEF and GDS |
-| `make handoff` | Hand-off views: GDS, LEF abstract, netlist, Liberty and SPEF per corner, SDC per mode |
+| `make handoff` | Hand-off views (GDS, LEF abstract, netlist, Liberty and SPEF per corner, SDC per mode) |
 | `make signoff` | Everything above, then `signoff run` on the whole configuration and the own checks below |
 | `make model` | The two Murphi models of the counter-tree protocol (needs the rumur package, outside CI) |
 | `make -C tests/formal gf64_mul` | Proof of the GF(2^64) multiplier against a plain reference |
