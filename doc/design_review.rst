@@ -62,8 +62,7 @@ not been run yet is marked so in the tables.
      - high
      - Parked results leave the lane for a register of their own. Fill
        checks use a lane for eight cycles, from the fill buffer.
-     - ``make model`` (one and two lanes), ``+test=misses`` (one lane),
-       ``tests/run_two_lane.sh`` (two lanes)
+     - ``make model`` (one and two lanes), ``+test=misses`` (one lane)
    * - 6
      - A level-3 check fails with level-2 and level-1 responses queued.
        After ``rst_n`` the first new read is paired with stale data and
@@ -541,8 +540,8 @@ Integrity-Tree Drain Buffer", section 16.
        ``+test=workload`` also passed from random and all-ones start
        states.
    * - ``tests/run_two_lane.sh``
-     - Builds the testbench with two lanes and checks the workload,
-       unshared and misses runs against 8, 24 and 8 cycles.
+     - Builds the testbench with two lanes and checks a shortened workload
+       against 8, 24 and 8 cycles.
    * - ``make xcheck``
      - Passes at d6742e2. No control output is unknown in 422 cycles after
        the reset pins are released.
