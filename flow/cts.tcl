@@ -38,12 +38,18 @@ clock_tree_synthesis \
   -root_buf BUFx12_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -sink_clustering_enable \
+  -sink_clustering_size $::env(CLOCK_CLUSTER_SIZE) \
+  -sink_clustering_max_diameter $::env(CLOCK_CLUSTER_DIAMETER) \
   -balance_levels \
   -apply_ndr none \
   -dont_use_dummy_load
 
 set_propagated_clock [all_clocks]
-repair_clock_nets
+
+# The wire from each clock pin to the root buffer at the centre of its sinks
+# is buffered every 40 um. The default length (151 um here) left 246 ps of
+# slew at the clk root buffer's input.
+repair_clock_nets -max_wire_length 40
 detailed_placement
 estimate_parasitics -placement
 
@@ -167,7 +173,9 @@ foreach iterm $macro_clock_pins {
 # Every branch is chosen, timed, and chosen again with the buffer's delay
 # corrected by the error that its first choice measured
 set open [lsort -integer [dict keys $offsets]]
-for {set attempt 0} {$attempt < 3 && [llength $open]} {incr attempt} {
+set best_error [dict create]
+set best_net [dict create]
+for {set attempt 0} {$attempt < 5 && [llength $open]} {incr attempt} {
   foreach index $open {
     lassign [lindex $branches $index] iterm buffer pin_x pin_y
     set input [$buffer findITerm A]
@@ -187,7 +195,11 @@ for {set attempt 0} {$attempt < 3 && [llength $open]} {incr attempt} {
       error "cts: no clock reaches $pin"
     }
     set error [expr {$arrival - $macro_target}]
-    if {abs($error) > 10} {
+    if {![dict exists $best_error $index] || abs($error) < abs([dict get $best_error $index])} {
+      dict set best_error $index $error
+      dict set best_net $index [[$buffer findITerm A] getNet]
+    }
+    if {abs($error) > 5} {
       dict set offsets $index [expr {[dict get $offsets $index] + $error}]
       lappend still_open $index
     }
@@ -195,11 +207,190 @@ for {set attempt 0} {$attempt < 3 && [llength $open]} {incr attempt} {
   set open $still_open
 }
 
+# A branch that never came within 5 ps keeps the tap with the smallest error
+foreach index $open {
+  set input [[lindex [lindex $branches $index] 1] findITerm A]
+  $input disconnect
+  $input connect [dict get $best_net $index]
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+
 foreach branch $branches {
   lassign $branch iterm buffer
   set pin "[[$iterm getInst] getName]/clk"
   puts [format "cts: %-44s on %-28s %.1f ps slow (target %.1f)" \
     $pin [[[$buffer findITerm A] getNet] getName] [pin_arrival $pin slow] $macro_target]
+}
+
+global_connect
+detailed_placement
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------------
+# Early branch of the port clock gates
+# ----------------------------------------------------------------------------
+
+# An input port's min delay of 0 counts from the register mean, and the 5%
+# derate on the whole insertion leaves a register at the mean 20 to 45 ps
+# short of hold at FF behind a short port path. The clock gates that load
+# only port registers are hung on a branch that puts those registers ahead
+# of the mean at FF. The lead is bounded by the hold of the paths that the
+# same registers launch into the early-clocked SRAM inputs.
+set port_lead_ps $::env(PORT_LEAD_PS)
+set port_patterns {drain_* node_* ks_*}
+
+proc port_fed {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      foreach pattern $::port_patterns {
+        if {[string match $pattern [$bterm getName]] && [$bterm getIoType] eq "INPUT"} {
+          return 1
+        }
+      }
+    }
+    set driver ""
+    foreach term [$net getITerms] {
+      if {[$term isOutputSignal]} {
+        set driver [$term getInst]
+      }
+    }
+    if {$driver eq "" || ![string match {BUF*} [[$driver getMaster] getName]]} {
+      return 0
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return 0
+}
+
+proc gated_registers {gate} {
+  set registers {}
+  set nets [list [[$gate findITerm GCLK] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[string match {BUF*} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[$inst findITerm D] ne "NULL"} {
+        lappend registers $inst
+      }
+    }
+  }
+  return $registers
+}
+
+proc gated_mean {registers corner} {
+  set total 0.0
+  foreach inst $registers {
+    set total [expr {$total + [pin_arrival "[$inst getName]/CLK" $corner]}]
+  }
+  expr {$total / [llength $registers]}
+}
+
+set port_gates {}
+foreach inst [$block getInsts] {
+  if {![string match {ICG*} [[$inst getMaster] getName]]} {
+    continue
+  }
+  set registers [gated_registers $inst]
+  set fed 0
+  foreach register $registers {
+    incr fed [port_fed [$register findITerm D]]
+  }
+  if {[llength $registers] && $fed >= 0.9 * [llength $registers]} {
+    lappend port_gates [list $inst $registers]
+  }
+}
+
+# Each branch is a BUFx12 placed beside its tap, so that the tap sees one
+# short load. A buffer at the gate would hang the long wire on the tap, and
+# on the root net that made the clk mean 24 ps later at SS.
+sta::worst_slack_cmd max
+set port_target [expr {[mean_clock_arrival clk fast] - $port_lead_ps}]
+set port_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set fast_candidates {}
+foreach driver [tree_drivers clk] {
+  set arrival [pin_arrival "[$driver getName]/Y" fast]
+  if {$arrival ne "" && ![string match macro_clock_buffer_* [$driver getName]]} {
+    lappend fast_candidates [list [[$driver findITerm Y] getNet] $arrival [centre [$driver getBBox]]]
+  }
+}
+
+proc tap_location {candidates net} {
+  foreach candidate $candidates {
+    if {[lindex $candidate 0] eq $net} {
+      return [lindex $candidate 2]
+    }
+  }
+}
+
+proc hang_branch {buffer net candidates} {
+  set input [$buffer findITerm A]
+  if {[$input getNet] ne "NULL"} {
+    $input disconnect
+  }
+  $input connect $net
+  lassign [tap_location $candidates $net] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+set port_branches {}
+set index 0
+foreach entry $port_gates {
+  lassign $entry gate registers
+  set clock_pin [$gate findITerm CLK]
+  set offset [expr {[gated_mean $registers fast] - [pin_arrival "[$gate getName]/CLK" fast] + 10}]
+  lassign [centre [$gate getBBox]] pin_x pin_y
+  set buffer [odb::dbInst_create $block $port_master "port_clock_buffer_$index"]
+  set branch [odb::dbNet_create $block "port_clock_$index"]
+  $branch setSigType CLOCK
+  [$buffer findITerm Y] connect $branch
+  $clock_pin disconnect
+  $clock_pin connect $branch
+  lappend port_branches [list $gate $registers $buffer $pin_x $pin_y $offset "" 1e9]
+  incr index
+}
+
+# Chosen, timed and chosen again as for the macro branch, at FF. The tap
+# with the smallest error is kept.
+for {set attempt 0} {$attempt < 4} {incr attempt} {
+  foreach branch $port_branches {
+    lassign $branch gate registers buffer pin_x pin_y offset
+    hang_branch $buffer [choose_net $fast_candidates $pin_x $pin_y $offset $port_target $dbu] $fast_candidates
+  }
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+  set corrected {}
+  foreach branch $port_branches {
+    lassign $branch gate registers buffer pin_x pin_y offset best best_error
+    set error [expr {[gated_mean $registers fast] - $port_target}]
+    if {abs($error) < abs($best_error)} {
+      set best [[$buffer findITerm A] getNet]
+      set best_error $error
+    }
+    lappend corrected [list $gate $registers $buffer $pin_x $pin_y [expr {$offset + $error}] $best $best_error]
+  }
+  set port_branches $corrected
+}
+
+foreach branch $port_branches {
+  lassign $branch gate registers buffer pin_x pin_y offset best
+  hang_branch $buffer $best $fast_candidates
+}
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach branch $port_branches {
+  lassign $branch gate registers buffer
+  puts [format "cts: %-44s %4d port registers on %-24s %.1f ps fast (target %.1f), %.1f ps slow" \
+    [$gate getName] [llength $registers] [[[$buffer findITerm A] getNet] getName] \
+    [gated_mean $registers fast] $port_target [gated_mean $registers slow]]
 }
 
 global_connect
@@ -259,6 +450,82 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# ----------------------------------------------------------------------------
+# Clock slew
+# ----------------------------------------------------------------------------
+
+# The slew bar holds at the register and macro clock pins at every corner,
+# and is met here at SS, the slowest, with room left for routed parasitics.
+# A driver whose net is over it is sized up, a buffer to the next drive and a
+# clock gate one step, a few times over.
+set clock_slew_ps $::env(CLOCK_SLEW_PS)
+set buffer_sizes  {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+
+proc clock_sinks {} {
+  return [all_registers -clock_pins]
+}
+
+proc slow_drivers {limit} {
+  set drivers [dict create]
+  foreach pin [clock_sinks] {
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= $limit} {
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {![string match *dbITerm $iterm] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach term [[$iterm getNet] getITerms] {
+      if {[$term isOutputSignal]} {
+        dict set drivers [[$term getInst] getName] [$term getInst]
+      }
+    }
+  }
+  return [dict values $drivers]
+}
+
+proc next_size {master sizes} {
+  set index [lsearch $sizes $master]
+  if {$index >= 0 && $index + 1 < [llength $sizes]} {
+    return [lindex $sizes [expr {$index + 1}]]
+  }
+  if {[regexp {^ICGx(\d)_ASAP7_75t_(.)$} $master -> drive flavour] && $drive < 4} {
+    return "ICGx[expr {$drive + 1}]_ASAP7_75t_$flavour"
+  }
+  return ""
+}
+
+for {set round 0} {$round < 4} {incr round} {
+  set resized 0
+  foreach inst [slow_drivers $clock_slew_ps] {
+    set larger [next_size [[$inst getMaster] getName] $buffer_sizes]
+    if {$larger ne "" && [[ord::get_db] findMaster $larger] ne "NULL"} {
+      $inst swapMaster [[ord::get_db] findMaster $larger]
+      incr resized
+    }
+  }
+  if {!$resized} {
+    break
+  }
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+}
+
+set worst_slew 0.0
+set over 0
+foreach pin [clock_sinks] {
+  set slew [get_property $pin slew_max]
+  if {$slew ne ""} {
+    set worst_slew [expr {max($worst_slew, $slew)}]
+    if {$slew > $clock_slew_ps} {
+      incr over
+    }
+  }
+}
+puts [format "cts: clock slew at SS at most %.1f ps, %d register and macro clock pins over %d ps" $worst_slew $over $clock_slew_ps]
+
 write_db $::env(RESULT)
 
 # ----------------------------------------------------------------------------
@@ -279,6 +546,14 @@ foreach iterm $macro_clock_pins {
   set slow [pin_arrival $pin slow]
   set fast [pin_arrival $pin fast]
   puts $stream [format "%-48s %10.1f %10.1f %10.1f" $pin $slow $fast \
+    [expr {[mean_clock_arrival clk fast] - $fast}]]
+}
+puts $stream ""
+puts $stream [format "%-48s %10s %10s %10s" "port clock gate, register mean" "slow (ps)" "fast (ps)" "lead fast"]
+foreach branch $port_branches {
+  lassign $branch gate registers
+  set fast [gated_mean $registers fast]
+  puts $stream [format "%-48s %10.1f %10.1f %10.1f" [$gate getName] [gated_mean $registers slow] $fast \
     [expr {[mean_clock_arrival clk fast] - $fast}]]
 }
 close $stream

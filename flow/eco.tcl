@@ -2,7 +2,37 @@
 # eco.tcl  Repair on the routed database by incremental routing
 # ============================================================================
 
-source flow/load.tcl
+# ----------------------------------------------------------------------------
+# Database and the three corners of sign-off
+# ----------------------------------------------------------------------------
+
+# The earlier stages time SS and FF. The routed database is also timed and
+# repaired at TT, which sign-off checks too, so it loads its corners here.
+read_db $::env(INPUT)
+source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+
+define_corners slow typical fast
+foreach corner {slow typical fast} libs [list $::env(SLOW_LIBS) $::env(TYPICAL_LIBS) $::env(FAST_LIBS)] {
+  foreach lib [concat $libs $::env(MACRO_LIBS)] {
+    read_liberty -corner $corner $lib
+  }
+}
+
+read_sdc $::env(SDC)
+source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
+
+# Cells withheld by the approved list, and sequential cells that the repair
+# must not choose
+set dont_use {DFFHQx4_* SDF* ICG* DHL* DLL* DFFASRHQN* DFFLQ*}
+set stream [open $::env(DONT_USE) r]
+foreach line [split [read $stream] "\n"] {
+  if {[llength $line]} {
+    lappend dont_use [lindex $line 0]
+  }
+}
+close $stream
+set_dont_use [get_lib_cells $dont_use]
+set_routing_layers -signal $::env(SIGNAL_LAYERS)
 
 set block [ord::get_db_block]
 
@@ -11,13 +41,13 @@ set block [ord::get_db_block]
 # are read ahead of the constraints, whose port budgets take the register
 # nearest the mean clock arrival, and again after them, because a load set
 # later is timed wrongly until then.
-foreach corner $::env(CORNERS) spef $::env(SPEF) {
+foreach corner {slow typical fast} spef $::env(SPEF) {
   read_spef -corner $corner $spef
 }
 
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-foreach corner $::env(CORNERS) spef $::env(SPEF) {
+foreach corner {slow typical fast} spef $::env(SPEF) {
   read_spef -corner $corner $spef
 }
 

@@ -35,8 +35,14 @@ CORE_MARGIN_Y  = 2.16
 MACRO_HALO     = 2.16
 EDGE_GAP       = 10.8
 
-# South, middle and north band heights, in proportion
-BAND_SHARES    = (80, 105, 85)
+# Edge pins keep at least three tracks between centres on each layer, which
+# leaves room for a wire on each side of a pin's access
+PIN_TRACKS     = 3
+
+# South, middle and north band heights, in proportion. A one-lane placement
+# in bands of 80, 105 and 85 put 6,176, 8,534 and 4,659 um2 of cells and
+# macros into them (57%, 61% and 40% used), so the bands are set to equal use.
+BAND_SHARES    = (86, 119, 65)
 
 # Macros sit on a grid common to the sites (0.054 um), the rows (0.27 um)
 # and the M4 tracks (0.048 um), so that their M4 pins lie on track
@@ -214,23 +220,75 @@ def constrain(names, edge, low, high):
         sys.exit(f"floorplan: no port for the {edge} edge between {low} and {high} um")
     design.evalTclString(f"set_io_pin_constraint -region {edge}:{low:.3f}-{high:.3f} "
                          f"-pin_names {{{' '.join(names)}}}")
-    interfaces.append((edge, names))
+    interfaces.append((edge, names, low, high))
 
 
-def sort_along_edge(edge, names):
-    """Moves the pins of one interface into bus order along its edge."""
+def track_step(layer_name, vertical):
+    grid = block.findTrackGrid(tech.getDB().getTech().findLayer(layer_name))
+    return (grid.getGridPatternY(0) if vertical else grid.getGridPatternX(0))[2]
+
+
+def edge_span(count, layer_names, vertical):
+    """Edge length that holds this many pins at PIN_TRACKS tracks on each layer."""
+    pins_per_um = sum(dbu / (PIN_TRACKS * track_step(name, vertical)) for name in layer_names)
+    return count / pins_per_um
+
+
+def spread_along_edge(edge, names, low, high):
+    """Places the pins of one interface in bus order over its whole region.
+    Each layer that the pin placer gave the interface takes a share of the
+    pins in proportion to its track density, at an even pitch of its own."""
     vertical = edge in ("left", "right")
-    slots = []
+    shapes = {}
     for name in names:
-        pin = block.findBTerm(name).getBPins()[0]
-        box = pin.getBoxes()[0]
-        slots.append(((box.yMin() if vertical else box.xMin()), box.getTechLayer(),
-                      box.xMin(), box.yMin(), box.xMax(), box.yMax()))
-        odb.dbBox_destroy(box)
-    slots.sort(key=lambda slot: slot[0])
-    for name, slot in zip(sorted(names, key=bus_order), slots):
-        pin = block.findBTerm(name).getBPins()[0]
-        odb.dbBox_create(pin, slot[1], *slot[2:])
+        box = block.findBTerm(name).getBPins()[0].getBoxes()[0]
+        layer = box.getTechLayer()
+        width = (box.yMax() - box.yMin()) if vertical else (box.xMax() - box.xMin())
+        depth = (box.xMax() - box.xMin()) if vertical else (box.yMax() - box.yMin())
+        shapes.setdefault(layer.getName(), (layer, width, depth))
+    layer_names = sorted(shapes)
+
+    # Bus order, dealt to the layers by their share
+    density = {name: 1.0 / track_step(name, vertical) for name in layer_names}
+    total = sum(density.values())
+    dealt = {name: [] for name in layer_names}
+    for index, name in enumerate(sorted(names, key=bus_order)):
+        layer_name = max(layer_names,
+                         key=lambda candidate: (index + 1) * density[candidate] / total
+                         - len(dealt[candidate]))
+        dealt[layer_name].append(name)
+
+    die = block.getDieArea()
+    for layer_name, pins in dealt.items():
+        layer, width, depth = shapes[layer_name]
+        grid = block.findTrackGrid(layer)
+        origin, count, step = grid.getGridPatternY(0) if vertical else grid.getGridPatternX(0)
+        pitch = (high - low) / len(pins)
+        tracks = []
+        for index, name in enumerate(pins):
+            target = to_dbu(low + (index + 0.5) * pitch)
+            track = origin + step * min(count - 1, max(0, round((target - origin) / step)))
+            tracks.append(track)
+
+            pin = block.findBTerm(name).getBPins()[0]
+            odb.dbBox_destroy(pin.getBoxes()[0])
+            if edge == "left":
+                odb.dbBox_create(pin, layer, 0, track - width // 2, depth, track + width // 2)
+            elif edge == "right":
+                odb.dbBox_create(pin, layer, die.xMax() - depth, track - width // 2,
+                                 die.xMax(), track + width // 2)
+            elif edge == "bottom":
+                odb.dbBox_create(pin, layer, track - width // 2, 0, track + width // 2, depth)
+            else:
+                odb.dbBox_create(pin, layer, track - width // 2, die.yMax() - depth,
+                                 track + width // 2, die.yMax())
+
+        # Pins of one layer keep PIN_TRACKS tracks between centres
+        closest = min((b - a for a, b in zip(tracks, tracks[1:])), default=PIN_TRACKS * step)
+        if closest < PIN_TRACKS * step:
+            sys.exit(f"floorplan: {edge} pins on {layer_name} only {closest / dbu:.3f} um apart")
+        print(f"floorplan: {len(pins):>5} pins on the {edge:<6} edge over {low:7.2f} to {high:7.2f} um "
+              f"on {layer_name}, every {closest / step:.0f} tracks or more")
 
 
 interfaces = []
@@ -243,7 +301,12 @@ for offset, clock in ((-1.0, "clk"), (1.0, "axi_clk")):
 
 constrain(select(r"^drain_"), "left", CORE_MARGIN_Y, south_top)
 constrain(select(r"^line_"), "right", CORE_MARGIN_Y, south_top)
-constrain(select(r"^node_"), "right", middle_top, die_height - CORE_MARGIN_Y)
+# The node port takes the east edge of the north band, and as much of the
+# middle band's top as its pins need at three tracks. Its wires there pass
+# over the way-1 column on M5 and M7.
+node_ports = select(r"^node_")
+node_low = min(middle_top, die_height - CORE_MARGIN_Y - 1.02 * edge_span(len(node_ports), ["M4", "M6"], True))
+constrain(node_ports, "right", node_low, die_height - CORE_MARGIN_Y)
 constrain(select(r"^ks_"), "top", CORE_MARGIN_X, die_width - CORE_MARGIN_X)
 constrain(select(r"^(s_axi_|irq)"), "bottom", die_width / 2 + 4, die_width - CORE_MARGIN_X)
 constrain(select(r"^(rst_n|axi_rst_n|scan_)"), "bottom", CORE_MARGIN_X, die_width / 2 - 4)
@@ -251,10 +314,12 @@ constrain(select(r"^(rst_n|axi_rst_n|scan_)"), "bottom", CORE_MARGIN_X, die_widt
 design.evalTclString("place_pins -hor_layers {M4 M6} -ver_layers {M5 M7} -min_distance 2 "
                      "-min_distance_in_tracks -corner_avoidance 2")
 
-# The pin placer spreads each interface over its region. Bus order along the
-# edge then follows the neighbours' ports.
-for edge, names in interfaces:
-    sort_along_edge(edge, names)
+# The pin placer packs each interface at every second track next to its
+# cells, and at the node and drain ports that left most of the detailed
+# routing markers at the edge. Each interface is spread over its whole region
+# instead, in bus order.
+for edge, names, low, high in interfaces:
+    spread_along_edge(edge, names, low, high)
 
 unplaced = [bterm.getName() for bterm in block.getBTerms()
             if not any(pin.getPlacementStatus() in ("PLACED", "FIRM", "LOCKED")

@@ -48,6 +48,7 @@ cell_libs = $(LIB_DIR)/asap7sc7p5t_AO_$(1)_$(2)_nldm_211120.lib.gz \
 FLAVOURS        := LVT RVT SLVT
 SLOW_LIBS       := $(foreach flavour,$(FLAVOURS),$(call cell_libs,$(flavour),SS))
 FAST_LIBS       := $(foreach flavour,$(FLAVOURS),$(call cell_libs,$(flavour),FF))
+TYPICAL_LIBS    := $(foreach flavour,$(FLAVOURS),$(call cell_libs,$(flavour),TT))
 
 SDC_FUNC        := constraints/todi_itdb_func.sdc
 SDC_SHIFT       := constraints/todi_itdb_shift.sdc
@@ -76,13 +77,22 @@ AXI_SCAN_CHAINS := 1
 # Clock trees and repair
 CORNERS         := slow fast
 CLOCK_LAYERS    := M5-M6
+PORT_LEAD_PS    := 40
+CLOCK_SLEW_PS   := 45
+CLOCK_CLUSTER_SIZE := 12
+CLOCK_CLUSTER_DIAMETER := 30
 SETUP_MARGIN_PS := 10
 HOLD_MARGIN_PS  := 10
+# Repair after global routing aims this far under the Liberty limits, in percent
+SLEW_MARGIN     := 20
+CAP_MARGIN      := 10
 
 # Engineering change. With 0 the stage times the routed database and
 # reports what it misses; with 1 it also repairs that by incremental
-# placement and routing, which costs a second detailed route.
-ECO_REPAIR      := 0
+# placement and routing, which costs a second detailed route. It times the
+# extracted layout at every corner that sign-off checks.
+ECO_REPAIR      := 1
+ECO_CORNERS     := slow typical fast
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -232,25 +242,36 @@ STAGE_ENV = SLOW_LIBS="$(SLOW_LIBS)" FAST_LIBS="$(FAST_LIBS)" MACRO_LIBS="$(MACR
 STAGE_INPUTS = flow/load.tcl flow/report_timing.tcl $(SDC_FUNC) $(DONT_USE)
 
 $(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
-	@$(call stamp,$@,flow/cts.tcl $(STAGE_INPUTS) $(BUILD)/3_place.odb,$(CORNERS))
+	@$(call stamp,$@,flow/cts.tcl $(STAGE_INPUTS) $(BUILD)/3_place.odb,$(CORNERS) $(PORT_LEAD_PS) $(CLOCK_SLEW_PS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER))
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sha
 	@echo "clock trees: $@"
-	@$(STAGE_ENV) INPUT=$(BUILD)/3_place.odb RESULT=$@ \
+	@$(STAGE_ENV) INPUT=$(BUILD)/3_place.odb RESULT=$@ PORT_LEAD_PS=$(PORT_LEAD_PS) CLOCK_SLEW_PS=$(CLOCK_SLEW_PS) \
+	CLOCK_CLUSTER_SIZE=$(CLOCK_CLUSTER_SIZE) CLOCK_CLUSTER_DIAMETER=$(CLOCK_CLUSTER_DIAMETER) \
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@grep '^cts:' $(LOGS)/cts.log
 
+$(STAMPS)/scan_order.sha: $(BUILD)/4_1_cts.odb FORCE
+	@$(call stamp,$@,flow/scan_order.py $(BUILD)/4_1_cts.odb,$(SCAN_CHAINS))
+
+$(BUILD)/4_2_scan_order.odb: $(STAMPS)/scan_order.sha
+	@echo "scan order: $@"
+	@INPUT=$(BUILD)/4_1_cts.odb RESULT=$@ REPORT=$(REPORTS)/scan_order.txt SCAN_CHAINS=$(SCAN_CHAINS) \
+	$(OPENROAD_PY) flow/scan_order.py > $(LOGS)/scan_order.log 2>&1 || (tail -20 $(LOGS)/scan_order.log; exit 1)
+	@grep '^scan_order:' $(LOGS)/scan_order.log
+
 REPAIR_SETTINGS := $(SETUP_MARGIN_PS) $(HOLD_MARGIN_PS) $(CORNERS)
 
-$(STAMPS)/cts_repair.sha: $(BUILD)/4_1_cts.odb FORCE
-	@$(call stamp,$@,flow/cts_repair.tcl $(STAGE_INPUTS) $(BUILD)/4_1_cts.odb,$(REPAIR_SETTINGS))
+$(STAMPS)/cts_repair.sha: $(BUILD)/4_2_scan_order.odb FORCE
+	@$(call stamp,$@,flow/cts_repair.tcl $(STAGE_INPUTS) $(BUILD)/4_2_scan_order.odb,$(REPAIR_SETTINGS))
 
 $(BUILD)/4_cts.odb: $(STAMPS)/cts_repair.sha
 	@echo "timing repair: $@"
-	@$(STAGE_ENV) INPUT=$(BUILD)/4_1_cts.odb RESULT=$@ STAGE=cts \
+	@$(STAGE_ENV) INPUT=$(BUILD)/4_2_scan_order.odb RESULT=$@ STAGE=cts \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	$(OPENROAD) flow/cts_repair.tcl > $(LOGS)/cts_repair.log 2>&1 || (tail -20 $(LOGS)/cts_repair.log; exit 1)
 	@cat $(REPORTS)/cts_summary.txt
+	@INPUT=$@ REPORT=$(REPORTS)/hold_buffers_cts.txt $(OPENROAD_PY) flow/hold_buffers.py 2>&1 | grep '^hold_buffers:' 
 
 .PHONY: cts
 cts: $(BUILD)/4_cts.odb
@@ -260,11 +281,12 @@ cts: $(BUILD)/4_cts.odb
 # ----------------------------------------------------------------------------
 
 $(STAMPS)/global_route.sha: $(BUILD)/4_cts.odb FORCE
-	@$(call stamp,$@,flow/global_route.tcl $(STAGE_INPUTS) $(BUILD)/4_cts.odb,$(SIGNAL_LAYERS) $(CLOCK_LAYERS))
+	@$(call stamp,$@,flow/global_route.tcl $(STAGE_INPUTS) $(BUILD)/4_cts.odb,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(REPAIR_SETTINGS) $(SLEW_MARGIN) $(CAP_MARGIN))
 
 $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
 	@echo "global route: $@"
 	@$(STAGE_ENV) INPUT=$(BUILD)/4_cts.odb RESULT=$@ STAGE=global_route \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) \
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 	@grep -E 'GRT-0096|Total .*Overflow|Total' $(LOGS)/global_route.log | tail -12
 	@cat $(REPORTS)/global_route_summary.txt
@@ -298,9 +320,9 @@ route: $(BUILD)/5_3_fill.odb
 # ----------------------------------------------------------------------------
 
 RCX_RULES       := $(PLATFORM_DIR)/rcx_patterns.rules
-ECO_SPEFS       := $(foreach corner,$(CORNERS),$(BUILD)/eco/5_3_fill_$(corner).spef)
+ECO_SPEFS       := $(foreach corner,$(ECO_CORNERS),$(BUILD)/eco/5_3_fill_$(corner).spef)
 
-corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(FAST_LIBS))
+corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typical,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 
 $(BUILD)/eco/5_3_fill_%.spef: $(BUILD)/5_3_fill.odb
 	@echo "extraction for the ECO: $@"
@@ -310,11 +332,12 @@ $(BUILD)/eco/5_3_fill_%.spef: $(BUILD)/5_3_fill.odb
 	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract_$*.log 2>&1 || (tail -20 $(LOGS)/eco_extract_$*.log; exit 1)
 
 $(STAMPS)/eco.sha: $(BUILD)/5_3_fill.odb $(ECO_SPEFS) FORCE
-	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(FILL_CELLS) iterations=$(ROUTE_END_ITERATION))
+	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(FILL_CELLS) iterations=$(ROUTE_END_ITERATION))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	@echo "eco: $@"
-	@$(STAGE_ENV) INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ STAGE=eco SPEF="$(ECO_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
+	@$(STAGE_ENV) CORNERS="$(ECO_CORNERS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+	INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ STAGE=eco SPEF="$(ECO_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) \
 	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
@@ -347,6 +370,7 @@ $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/final.sha
 	  $(addprefix --macro ,$(MACROS)) $(BUILD)/final.def > $(REPORTS)/final_audit.txt \
 	  || (cat $(REPORTS)/final_audit.txt; exit 1)
 	@cat $(REPORTS)/final_audit.txt
+	@INPUT=$(BUILD)/final.odb REPORT=$(REPORTS)/hold_buffers_final.txt $(OPENROAD_PY) flow/hold_buffers.py 2>&1 | grep '^hold_buffers:' 
 
 # The technology file names its LEFs relative to the DEF's folder, so it is
 # written beside final.def

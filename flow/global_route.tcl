@@ -31,6 +31,46 @@ if {$antenna_violations > 0} {
   check_antennas
 }
 
+# ----------------------------------------------------------------------------
+# Repair on global-route parasitics
+# ----------------------------------------------------------------------------
+
+# Placement estimates leave long nets short of their routed load, and the
+# first routed database had 206 pins over the Liberty slew limit at SS.
+# Slew and capacitance are repaired here with a margin for detailed routing,
+# then setup and hold, each followed by legalization and an incremental route
+# of the nets that moved.
+set_wire_rc -clock -layer M5
+set ::clock_tree_built 1
+read_sdc $::env(SDC)
+estimate_parasitics -global_routing
+
+puts "global_route: before repair"
+report_worst_slack -max
+report_worst_slack -min
+
+global_route -start_incremental
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $::env(HOLD_MARGIN_PS) -allow_setup_violations
+set_case_analysis 0 [get_ports scan_en]
+global_connect
+detailed_placement
+check_placement -verbose
+global_route -end_incremental -congestion_report_file $::env(REPORT_DIR)/congestion_incremental.rpt
+
+set antenna_violations [check_antennas]
+if {$antenna_violations > 0} {
+  repair_antennas -jumper_only -iterations 5
+  check_antennas
+}
+estimate_parasitics -global_routing
+
+puts "global_route: after repair"
+report_worst_slack -max
+report_worst_slack -min
+
 write_db $::env(RESULT)
 
 # ----------------------------------------------------------------------------

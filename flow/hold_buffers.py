@@ -1,0 +1,115 @@
+# ============================================================================
+# hold_buffers.py  Hold buffers of a database by cause
+# ============================================================================
+
+import collections
+import os
+import sys
+
+import odb
+
+db = odb.dbDatabase.create()
+odb.read_db(db, os.environ["INPUT"])
+block = db.getChip().getBlock()
+
+# Hold repair names its buffers hold<N>
+hold = {inst.getName(): inst for inst in block.getInsts() if inst.getName().startswith("hold")}
+
+
+def output_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isOutputSignal():
+            return iterm.getNet()
+    return None
+
+
+def input_net(inst):
+    for iterm in inst.getITerms():
+        if iterm.isInputSignal():
+            return iterm.getNet()
+    return None
+
+
+def tree_root(inst):
+    """First hold buffer of the chain that this one is part of."""
+    seen = set()
+    while inst.getName() not in seen:
+        seen.add(inst.getName())
+        net = input_net(inst)
+        drivers = [] if net is None else [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) == 1 and drivers[0].getName() in hold:
+            inst = drivers[0]
+        else:
+            break
+    return inst
+
+
+def source_of(net):
+    """Input port or cell that drives the net, through plain buffers."""
+    for _ in range(8):
+        if net is None:
+            return "none"
+        if any(bterm.getIoType() == "INPUT" for bterm in net.getBTerms()):
+            return "port"
+        drivers = [term.getInst() for term in net.getITerms() if term.isOutputSignal()]
+        if len(drivers) != 1:
+            return "none"
+        master = drivers[0].getMaster().getName()
+        if not master.startswith("BUF"):
+            return "cell"
+        net = input_net(drivers[0])
+    return "cell"
+
+
+def endpoints(root):
+    """Pins that a hold tree ends on."""
+    pins = []
+    queue = [root]
+    while queue:
+        inst = queue.pop()
+        net = output_net(inst)
+        if net is None:
+            continue
+        for iterm in net.getITerms():
+            if not iterm.isInputSignal():
+                continue
+            load = iterm.getInst()
+            if load.getName() in hold:
+                queue.append(load)
+            else:
+                pins.append(iterm)
+    return pins
+
+
+roots = collections.defaultdict(list)
+for inst in hold.values():
+    roots[tree_root(inst).getName()].append(inst)
+
+causes = collections.Counter()
+trees = collections.Counter()
+for name, members in roots.items():
+    root = hold[name]
+    pins = endpoints(root)
+    if any(pin.getMTerm().getName() == "SI" for pin in pins):
+        cause = "scan input between chain neighbours"
+    elif source_of(input_net(root)) == "port":
+        cause = "input port to port register"
+    elif any(pin.getInst().getMaster().isBlock() for pin in pins):
+        cause = "register to SRAM input"
+    else:
+        cause = "register to register"
+    causes[cause] += len(members)
+    trees[cause] += 1
+
+instances = sum(1 for inst in block.getInsts()
+                if not inst.getMaster().getName().startswith(("TAPCELL", "FILLER")))
+with open(os.environ["REPORT"], "w") as stream:
+    stream.write(f"Hold buffers of {os.path.basename(os.environ['INPUT'])} by cause\n\n")
+    stream.write(f"{'cause':<40} {'buffers':>8} {'trees':>6}\n")
+    for cause, count in causes.most_common():
+        stream.write(f"{cause:<40} {count:>8} {trees[cause]:>6}\n")
+    stream.write(f"{'total':<40} {len(hold):>8} {len(roots):>6}\n")
+    stream.write(f"\n{len(hold)} hold buffers in {instances} instances without taps and fill "
+                 f"({100.0 * len(hold) / max(1, instances):.1f}%)\n")
+print(f"hold_buffers: {len(hold)} in {len(roots)} trees, "
+      + ", ".join(f"{cause} {count}" for cause, count in causes.most_common()))
