@@ -22,9 +22,13 @@ TOP_SIGNAL_LAYER = "M7"
 SUPPLY_PIN_LAYER = "M9"
 
 # Band edges as shares of the core height, with room for the grid snap
-SOUTH_BAND_TOP = 80 / 270
-MIDDLE_BAND_TOP = 185 / 270
+SOUTH_BAND_TOP = 86 / 270
+MIDDLE_BAND_TOP = 205 / 270
 BAND_TOLERANCE_UM = 6.0
+
+# The node port's pins take the north band's east edge and the top of the
+# middle band's, 90 um from the core's top edge at three tracks a pin
+NODE_EDGE_UM = 92.0
 
 # Macro under each wrapper instance: band, column and the side its pins face
 MACROS = {
@@ -42,7 +46,7 @@ MACROS = {
 PIN_SIDES = [
     (r"^drain_", "west", "south"),
     (r"^line_", "east", "south"),
-    (r"^node_", "east", "north"),
+    (r"^node_", "east", "node"),
     (r"^ks_", "north", None),
     (r"^(s_axi_|irq$|clk$|axi_clk$|rst_n$|axi_rst_n$|scan_)", "south", None),
 ]
@@ -97,6 +101,8 @@ def band_of(y, core, dbu):
         bands.add("middle")
     if y >= middle - tolerance:
         bands.add("north")
+    if y >= core.yMax() - NODE_EDGE_UM * dbu:
+        bands.add("node")
     return bands
 
 
