@@ -235,8 +235,10 @@ estimate_parasitics -placement
 # derate on the whole insertion leaves a register at the mean 20 to 45 ps
 # short of hold at FF behind a short port path. The clock gates that load
 # only port registers are hung on a branch that puts those registers ahead
-# of the mean at FF. The lead is bounded by the hold of the paths that the
-# same registers launch into the early-clocked SRAM inputs.
+# of the mean at FF. The lead is bounded by sign-off's limit on port
+# registers, 62.5 ps from the mean at every corner, which a lead of 40 ps at
+# FF broke at SS (80 ps), and by the hold of the paths that the same
+# registers launch.
 set port_lead_ps $::env(PORT_LEAD_PS)
 set port_patterns {drain_* node_* ks_*}
 

@@ -77,7 +77,7 @@ AXI_SCAN_CHAINS := 1
 # Clock trees and repair
 CORNERS         := slow fast
 CLOCK_LAYERS    := M5-M6
-PORT_LEAD_PS    := 40
+PORT_LEAD_PS    := 25
 CLOCK_SLEW_PS   := 45
 CLOCK_CLUSTER_SIZE := 12
 CLOCK_CLUSTER_DIAMETER := 30
