@@ -850,11 +850,46 @@ was 142.128 um by 282.960 um.
 
 The core is cut into three bands along its height, following the data flow
 from the drain port through the cache to the hash lanes and the node port.
-The band heights take the shares 80, 105 and 85 of the core height, each
-snapped down to 2.16 um, with the north band taking the rest. The middle band
-must hold two data macros and four halos (2 x 46.80 + 4 x 2.16 = 102.24 um,
-103.68 um on the row grid). The bands of the one-lane floorplan
-(``make floorplan`` at d6742e2) are given below.
+The band heights are set so that every band is used to the same share. A
+one-lane placement in bands of 80, 105 and 85 parts of the core height
+(``make place`` at d6742e2) put the cells and macros below into them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 18 18 16 16
+
+   * - Band
+     - Height
+     - Cells (um2)
+     - Macros (um2)
+     - Used
+     - Equal-use height
+   * - South
+     - 79.92 um
+     - 3,064
+     - 3,112
+     - 57.0%
+     - 86.1 um
+   * - Middle
+     - 103.68 um
+     - 2,134
+     - 6,400
+     - 60.7%
+     - 118.9 um
+   * - North
+     - 86.40 um
+     - 4,659
+     - 0
+     - 39.8%
+     - 64.9 um
+
+With one lane the north band holds little more than the node port, the
+fill buffer and one hash lane, so it gives height to the other two. The
+equal-use heights are the band's cell and macro area over the core's mean
+use (52.9%) and the core width. The floorplan takes the shares 86, 119 and
+65, each band snapped down to the 2.16 um row grid and the north band taking
+the rest. The middle band must also hold two data macros and four halos
+(2 x 46.80 + 4 x 2.16 = 102.24 um). The bands as built are given below.
 
 .. list-table::
    :header-rows: 1
@@ -864,52 +899,77 @@ must hold two data macros and four halos (2 x 46.80 + 4 x 2.16 = 102.24 um,
      - Height
      - Contents
    * - South
-     - 79.92 um
+     - 84.24 um
      - Line macros under the middle band, entries, CAM, ingress and egress
        registers, register block, clock and reset entry at the bottom
    * - Middle
-     - 103.68 um
+     - 118.80 um
      - Four cache data macros in two columns, with the tag macros and the
        S3 to S5 logic in the channel between them
    * - North
-     - 86.40 um
-     - Hash lanes, key powers, snapshots, pads, walk control, root, node
+     - 66.96 um
+     - Hash lane, key powers, snapshots, pads, walk control, root, node
        port and fill buffer, with no macro
 
 The 512-bit node loop (macro output, way select, increment, write port)
 closes inside the middle channel, and the snapshots sit at the channel's
-north end beside the lanes.
+north end beside the lane.
 
 17.4 Pins
 ---------
 
-The pin edges follow the requirements. The node port is placed on the east
-edge of the north band, because the way-1 column blocks M1 to M4 over the
-east side of the middle band. Fill and eviction data then enter the channel
-from its open north end. West and east pins are on M4 and M6, north and
-south pins on M5 and M7, in bus order along the edge, and ``clk`` and
-``axi_clk`` sit at the middle of the south edge. The pin counts are given
-below.
+The pin edges follow the requirements. West and east pins are on M4 and M6,
+north and south pins on M5, in bus order along the edge, and ``clk`` and
+``axi_clk`` sit at the middle of the south edge. Each port's pins are spread
+over the whole edge of its band, and each layer takes a share of them in
+proportion to its track density (M4 every 0.048 um, M6 every 0.064 um).
+Pins of one layer keep at least three tracks between centres, which leaves a
+free track on each side of a pin's access. At two tracks, the first routed
+database had most of its detailed-routing markers at the node and drain
+edges.
+
+The node port needs the most edge. Its 1,064 pins at three tracks on both
+layers take 1,064 / (1 / 0.144 + 1 / 0.192) = 87.6 um, and the north band's
+east edge is 66.96 um, so the port also takes the top 22.4 um of the middle
+band's east edge (89.3 um with a 2% allowance, from 182.86 um to the core's
+top). Its wires there pass over the way-1 column on M5 and M7, above the
+macros' M1 to M4 blockage, and fill and eviction data enter the channel from
+its open north end. The pin counts and pitches are given below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 16 70
+   :widths: 12 26 12 20 30
 
    * - Edge
+     - Port
      - Pins
-     - Ports
+     - Span (um)
+     - Pitch on M4 / M6 (tracks)
    * - West
-     - 554
      - Drain port
+     - 554
+     - 2.16 to 86.40
+     - 5 or more / 5 or more
    * - East
-     - 1,674
-     - Line out (south band), node port and ``node_rst_n`` (north band)
+     - Line out
+     - 610
+     - 2.16 to 86.40
+     - 5 or more / 5 or more
+   * - East
+     - Node port and ``node_rst_n``
+     - 1,064
+     - 182.86 to 272.16
+     - 3 or more / 3 or more
    * - North
-     - 155
      - Keystream port
+     - 155
+     - 2.16 to 137.81
+     - 18 or more on M5
    * - South
-     - 150
      - Clocks, resets, AXI4-Lite, ``irq``, scan
+     - 150
+     - 2.16 to 137.81
+     - 11 or more on M5
 
 17.5 Macros
 -----------

@@ -344,12 +344,14 @@ proc hang_branch {buffer net candidates} {
 }
 
 set port_branches {}
+set built_tap [dict create]
 set index 0
 foreach entry $port_gates {
   lassign $entry gate registers
   set clock_pin [$gate findITerm CLK]
   set offset [expr {[gated_mean $registers fast] - [pin_arrival "[$gate getName]/CLK" fast] + 10}]
   lassign [centre [$gate getBBox]] pin_x pin_y
+  dict set built_tap [$gate getName] [list [$clock_pin getNet] [expr {[gated_mean $registers fast] - $port_target}]]
   set buffer [odb::dbInst_create $block $port_master "port_clock_buffer_$index"]
   set branch [odb::dbNet_create $block "port_clock_$index"]
   $branch setSigType CLOCK
@@ -382,10 +384,27 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
   set port_branches $corrected
 }
 
+# A gate whose best tap is still more than 15 ps early, or further off than
+# the tree's own tap, goes back to the tree's tap without the branch buffer
+set kept {}
 foreach branch $port_branches {
-  lassign $branch gate registers buffer pin_x pin_y offset best
+  lassign $branch gate registers buffer pin_x pin_y offset best best_error
+  lassign [dict get $built_tap [$gate getName]] built_net built_error
+  if {$best_error < -15 || abs($built_error) <= abs($best_error)} {
+    set clock_pin [$gate findITerm CLK]
+    set branch_net [$clock_pin getNet]
+    $clock_pin disconnect
+    $clock_pin connect $built_net
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $branch_net
+    puts [format "cts: %-44s stays on the tree's tap (best branch %.1f ps, tree %.1f ps from target)" \
+      [$gate getName] $best_error $built_error]
+    continue
+  }
   hang_branch $buffer $best $fast_candidates
+  lappend kept $branch
 }
+set port_branches $kept
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 foreach branch $port_branches {
