@@ -71,8 +71,10 @@ def splitmix64(state):
 
 
 def keystream_pad(node_address, counter):
-    # The shift drops counter bits above 29, as the 64-bit formula does.
-    return splitmix64((node_address ^ (counter << 34) ^ PAD_SALT) & MASK64)
+    # Two rounds, because address and counter are 90 bits together. Each round
+    # is a bijection, so every address and counter bit changes the pad.
+    address_mixed = splitmix64((node_address & ((1 << 34) - 1)) ^ PAD_SALT)
+    return splitmix64(address_mixed ^ (counter & COUNTER_MASK))
 
 
 # ----------------------------------------------------------------------------
@@ -304,6 +306,15 @@ def self_test():
     expect(gf_mul(0x8000000000000001, 0x8000000000000003) == 0xC000000000000042, "known product 2")
     expect(splitmix64(0) == 0xE220A8397B1DCDAF, "splitmix64(0)")
     expect(key_powers(2)[7] == 0x100, "powers of x")
+
+    # Every address and counter bit reaches the pad
+    pad_address = 0x2_C614_9240
+    pad_counter = 0x12_3456_789A_BCDE
+    pad = keystream_pad(pad_address, pad_counter)
+    for bit in range(34):
+        expect(keystream_pad(pad_address ^ (1 << bit), pad_counter) != pad, f"address bit {bit} leaves the pad")
+    for bit in range(COUNTER_BITS):
+        expect(keystream_pad(pad_address, pad_counter ^ (1 << bit)) != pad, f"counter bit {bit} leaves the pad")
 
     # Addressing
     line = (0x0ABC << 27) | (0x2D5A3 << 9) | (5 << 6)

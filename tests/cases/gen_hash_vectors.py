@@ -35,7 +35,7 @@ def splitmix64(value):
 
 
 def keystream_pad(address, counter):
-    return splitmix64(address ^ ((counter << 34) & MASK64) ^ 0x5DEECE66D)
+    return splitmix64(splitmix64(address ^ 0x5DEECE66D) ^ counter)
 
 
 def node_hash(node, address, key):
@@ -71,6 +71,9 @@ def main():
         vector(2, 0x3FFFFFFFF, (1 << 56) - 1, 0),
         vector(0x8000000000000000, 0x1, 1, 1),
         vector(MASK64, 0x2C6149240, 3, (1 << 448) - 1),
+        vector(5, 0x2C6149240, 3 | (1 << 50), 0),
+        vector(5, 0x2C6149240, 3 | (1 << 55), 0),
+        vector(5, 0x2C6149240 | (1 << 33), 3, 0),
     ]
     for _ in range(12):
         lines.append(vector(generator.getrandbits(64), generator.getrandbits(34),
