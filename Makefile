@@ -46,6 +46,22 @@ mutants:
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) --only mutants --out build/signoff/mutants
 
 # ----------------------------------------------------------------------------
+# Testbench runs outside the sign-off command
+# ----------------------------------------------------------------------------
+
+.PHONY: two-lane pad-fault reset-random bench-extra
+two-lane:
+	tests/run_two_lane.sh
+
+pad-fault:
+	tests/run_pad_fault.sh
+
+reset-random:
+	tests/run_reset_random.sh
+
+bench-extra: two-lane pad-fault reset-random
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 
