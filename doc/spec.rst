@@ -27,8 +27,8 @@ specified in "Todi-ITDB Ports and Registers", and the rules for the
 neighbouring blocks in "Todi-ITDB Integration".
 
 RTL frozen at d6742e2, the commit that set one lane. All twelve testbench
-runs pass on it. Coverage (100% of lines, 99.6% of branches) and the
-testbench on the synthesized and routed netlists were last measured on the
+runs pass on it, and their coverage and mutants are given in section 19.
+The testbench on the synthesized and routed netlists was last run on the
 two-lane RTL of run ``route_third``. A later RTL change needs a reason from
 a report, a review or a failing test.
 
@@ -732,9 +732,10 @@ setting.
 The one-lane figures come from the bench check of the sign-off command
 (``signoff run --only bench``) on the RTL at d6742e2. The two-lane figures
 come from the full sign-off run on ``route_third`` (RTL at 13c70e8).
-``tests/run_two_lane.sh`` builds the same testbench with
+``tests/run_two_lane.sh`` (``make two-lane``) builds the same testbench with
 ``NUM_MULTIPLIERS`` = 2 and checks a shortened workload against the
-two-lane limits.
+two-lane limits. On the RTL at d6742e2 it measures 5.92, 24.00 and 8 cycles,
+the first over 64 runs of four instead of 120.
 
 16.2 Latency
 ------------
@@ -1257,3 +1258,306 @@ The models made the specification decide the following:
   level-5 pass, which the request at S5+1 would do.
 * Pads can arrive before or after the hash with one lane or two, so a lane
   keeps whichever comes first.
+
+19. Verification
+================
+
+19.1 Testbench
+--------------
+
+The top-level testbench is self-checking and follows this specification and
+"Todi-ITDB Ports and Registers". It models the drain source, the line sink,
+the memory controller, the keystream engine and an AXI4-Lite master, and it
+keeps a scoreboard of every accepted line. The checks below run in every
+test and every cycle.
+
+* Lines leave in acceptance order with their address and data, and every
+  write to one address inside the region gets the next version, starting
+  at 1. Lines outside the region carry version 0.
+* ``line_valid`` and ``node_req_valid`` hold their data until taken, and no
+  read is issued while one is outstanding.
+* Every write-back above the leaves carries the MAC for the sum of its own
+  counters, which is its parent counter.
+* No handshake completes and every valid and ready output is low while the
+  logic behind the port is in reset (section 3.2).
+* After an integrity error no port starts a new transfer, and ``irq`` rises
+  only where an error is expected.
+* Every reset pulse is at least its minimum length (8 ``clk`` cycles for
+  ``rst_n`` and ``node_rst_n``, 4 ``axi_clk`` cycles for ``axi_rst_n``), and
+  ``node_rst_n`` is low only while ``rst_n`` is low.
+
+After every flush the testbench walks the tree from the root counters
+through its own copy of memory. Every MAC must match its node and parent
+counter, every parent counter must equal the sum of the node's counters
+above the leaves, and every leaf counter must equal the number of writes to
+its line.
+
+The keystream engine answers a request (address A, counter C) four cycles
+later with the pad below, where ``s`` is the splitmix64 finalizer.
+
+  pad = s(s({30'b0, A} xor 0x5DEECE66D) xor {8'b0, C})
+
+Each round is a bijection of 64 bits, so a change in any of the 34 address
+bits or the 56 counter bits changes the pad. The Python reference model uses
+the same function, and it checks this for every bit in its self-test. The
+known-answer files in ``tests/cases`` are written from it by
+``make_vectors.py`` and ``gen_hash_vectors.py``, and the testbench compares
+its own hash, pad and MAC with them at the start of every run.
+
+19.2 Tests
+----------
+
+The sign-off command runs the twelve testbench runs of ``design.json`` on
+the RTL (``make bench``). The table gives what each run checks beyond the
+checks of section 19.1.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Run
+     - Checks
+   * - ``+test=workload``
+     - Runs of four lines under one leaf with every node cached. Figures
+       ``shared_line_interval`` and ``hit_latency``, each against the limit
+       of the lane count. From line 64 on, every line leaves exactly 6P
+       cycles after the line one walk ahead of it (P = 8 /
+       ``NUM_MULTIPLIERS``). Eight isolated hitting lines leave exactly 8
+       cycles after acceptance, and one with a drain write in every cycle
+       behind it leaves after 9, with ``drain_ready`` low in exactly the
+       lost cycle. No node is read.
+   * - ``+test=unshared``
+     - One line per leaf with every node cached. Figure
+       ``unshared_line_interval`` against its limit, and from line 32 on
+       every line leaves exactly 6P cycles after the one before it.
+   * - ``+test=misses``
+     - A walk in a fresh tree reads nothing and its line leaves exactly 81
+       cycles after acceptance (probes to the root, six installs without a
+       read, the resumed leaf pass), with one lane or two. Misses at every
+       level with dirty victims, each written back once and read back
+       once. Two leaves under one missing parent read it once. Level-4 and
+       level-5 set pressure. A flush behind a walk at 128 start offsets.
+   * - ``+test=walk_order``
+     - Walks stopped at levels 0 to 4 with hitting lines and lines outside
+       the region behind them, repeated slots of one leaf, two stopped walks
+       under back-pressure, and the limit of 33 lines with ``line_ready``
+       held low.
+   * - ``+test=region``
+     - Lines outside the region, ``REGION_ERROR`` and its W1C with strobes,
+       the region edges, lines behind a miss, a clear against a set at 15
+       offsets, and the bit across an AXI reset and a core reset.
+   * - ``+test=tamper``
+     - A counter, the top byte and the MAC altered in memory at levels 2, 0
+       and 4. ``INTEGRITY_ERROR``, ``ERROR_ADDR``, ``irq`` and the stopped
+       ports, a line already waiting at the output, an AXI reset that keeps
+       the error and a core reset that clears it.
+   * - ``+test=axi``
+     - Reset values, DECERR and SLVERR rules, protection, strobes, the three
+       orders of AW and W, a read and a write in one cycle, key and region
+       writes after the start, and resets between staging and ``ENABLE``.
+   * - ``+test=reset_mid``
+     - Each reset alone in random traffic under back-pressure (section 19.3).
+   * - ``+test=reset_min``
+     - Every reset and combination at its minimum length across a transfer
+       between the clocks (section 19.3).
+   * - ``+test=node_reset``
+     - Node reads outstanding across resets, and the first accesses after a
+       core reset (section 19.3).
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - Random traffic with repeated addresses and lines outside the region
+       under back-pressure, and ``ENABLE`` set again during a flush.
+
+Four more checks run outside the sign-off command, each from a make target
+that fails when its check fails. Each was seen to fail once on a bad input,
+as the table says.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 48 30
+
+   * - Target
+     - Checks
+     - Seen to fail
+   * - ``make two-lane``
+     - ``NUM_MULTIPLIERS`` = 2 with the workload and unshared runs shortened
+       (``+short``) and the misses run, figures against 8, 24 and 8 cycles
+     - With ``SHARED_LIMIT=5``
+   * - ``make pad-fault``
+     - ``+test=workload +short`` passes, and with ``+pad_fault_bit=50``,
+       which answers every pad request as if counter bit 50 were inverted,
+       it must end in BENCH FAIL
+     - With the earlier pad, which dropped counter bits 30 to 55
+   * - ``make reset-random``
+     - ``+test=reset_min``, ``+test=reset_mid`` and ``+test=node_reset``
+       from an all-ones start and three random starts
+     - With ``EXTRA_ARGS=+pad_fault_bit=50``
+   * - ``model/todi_model.py --self-test``
+     - Field identities, known products, addressing, sealing and checking,
+       a flushed tree, and every address and counter bit in the pad
+     - With the earlier pad (26 counter bits reported)
+
+19.3 Reset Tests
+----------------
+
+The reset tests are listed below against the cases that the requirements
+name. ``node_rst_n`` is asserted only together with ``rst_n`` (section 13),
+so it is tested in that combination.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Case
+     - Run and check
+   * - Each reset in traffic
+     - ``+test=reset_mid`` resets the core alone (8 to 14 cycles) and the
+       register side alone in random traffic with back-pressure, delivers a
+       line that waits at the output in the cycle after ``rst_n`` falls, and
+       lets an AXI reset alone drain the buffer and idle with its tree.
+       ``+test=reset_min`` resets ``rst_n`` with ``node_rst_n``, and all
+       three, in the same traffic.
+   * - First access after each reset
+     - After every reset that includes ``axi_rst_n``, AW, W and AR complete
+       in the first ``axi_clk`` cycle out of it (``+test=reset_mid``,
+       ``+test=reset_min``). After ``rst_n`` alone a late node response is
+       taken in the first cycle out of reset, and a ``KEY_HI`` write whose
+       handshake falls on the first ``axi_clk`` edge out of it is taken
+       (``+test=node_reset``). The same ``KEY_HI`` sweep runs with
+       ``node_rst_n``. No node transfer can follow ``rst_n`` with
+       ``node_rst_n`` in its first cycle, because the tree restarts empty
+       and a new key must first be written.
+   * - Minimum length, alone
+     - ``+test=reset_min``, ``rst_n`` for 8 ``clk`` cycles and ``axi_rst_n``
+       for 4 ``axi_clk`` cycles. The run fails unless each pin was applied
+       at exactly its minimum.
+   * - Minimum length, together
+     - ``+test=reset_min`` with ``rst_n`` and ``axi_rst_n``, ``rst_n`` and
+       ``node_rst_n``, and all three, and the power-on reset of all three
+       at 8 cycles. ``+test=node_reset`` with all three at 8 cycles and a
+       read outstanding.
+   * - Random start state
+     - ``make reset-random`` runs the three reset runs from an all-ones
+       start and three random starts of every flop and memory.
+   * - Each cycle of a transfer between the clocks
+     - ``+test=reset_min`` places a ``CTRL`` write (into the core) and a
+       ``STATUS`` read (out of it) with both handshakes on one ``axi_clk``
+       edge, and samples the reset pins low first in each cycle from four
+       before that edge to three after it, for each of the five
+       combinations. A ``CTRL`` write that executes while the register side
+       sees the core reset must be refused, and one that executes after it
+       must be taken.
+
+Section 7 of "Todi-ITDB Ports and Registers" does not fix the answer to a
+``CTRL``, ``KEY_LO`` or ``KEY_HI`` write whose handshake falls in the last
+``axi_clk`` cycle of the core reset and which executes after it. The
+testbench accepts either answer there, as long as the write takes effect
+exactly when it is answered OKAY. The logic takes such a write.
+
+19.4 Coverage
+-------------
+
+All twelve runs together cover 100% of the RTL's lines (1,009 of 1,009) and
+99.1% of its branches (444 of 448) under ``make bench`` with one lane. No
+line or branch is excluded. The four branches that are not reached are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Branch
+     - Reason
+   * - ``update_unit``, else of ``if (!halt)`` in ``STATE_CHECK``
+     - ``halt`` is ``INTEGRITY_ERROR`` or ``STATE_FAILED``. The error is set
+       only in the cycle after the handler enters ``STATE_FAILED``, which
+       it leaves only by a core reset that clears both. ``halt`` therefore
+       never holds in ``STATE_CHECK``.
+   * - ``update_unit``, else of ``if (install_grant)`` in ``STATE_INSTALL``
+     - The install loses its slot only to ``halt`` (as above) or to an S5
+       counter write. While the handler runs, the stopped walk issues no
+       pass and no new walk starts, and the handler's own victim probe has
+       left S5 when the install is requested, so no counter write can meet
+       it.
+   * - ``update_unit``, lane 1 arms of the root and child pad destinations
+     - With one lane every pass is in lane 0. With two lanes every other
+       walk pass is in lane 1, so ``make two-lane`` takes both arms, and a
+       pad sent to the wrong lane fails its MAC check there.
+
+19.5 Mutants
+------------
+
+The sign-off command draws 30 mutants over all modules and 20 more in the
+control logic (``make bench``). The benches catch 28 of the 30, with two
+more proved equivalent by the command and one set aside by its rule, and 19
+of the 20. The mutants that need a word are given below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 32 60
+
+   * - Mutant
+     - Change
+     - Verdict
+   * - 18
+     - ``probe_level != 3'd6`` stuck at 1 in the request load of
+       ``update_unit``
+     - Caught by ``+test=misses``. The handler issues a spare probe when it
+       reaches the root, which only moves the cold walk's line two cycles
+       earlier (79 cycles instead of 81), so it is caught by the exact
+       latency of the cold walk.
+   * - 100
+     - ``read_pending`` stuck at 1 in ``rvalid_next`` of ``axi_regs``
+       (control)
+     - Caught by every run at its first register access, because
+       ``s_axi_rvalid`` rises before an AR is accepted.
+   * - 6
+     - The ``ERROR_ADDR_HI`` case item of the AXI read mux compares with the
+       offset of ``ERROR_ADDR_LO``, which reaches only read data bits 14:13
+     - Survives, equivalent at the ports. For ``ERROR_ADDR_HI`` the core
+       word is ``{30'b0, error_address[33:32]}``, whose bits 14:13 are 0,
+       as is the default. The core registers the word for the select of the
+       accepted AR at the next ``clk`` edge and the AXI side takes it one
+       ``axi_clk`` cycle after the handshake, so the word always belongs
+       to the register read. An unmapped or denied read returns 0 in both.
+   * - 29
+     - ``request_load_level[2]`` stuck at 0 in the level-1 offset compare of
+       ``update_unit``, so a level-5 pass carries offset
+       ``0x40000 + I_5`` into the hold compare
+     - Survives, not visible at the ports of the one-lane block on which
+       mutants are drawn. The offset feeds only the hold of section 7. A
+       level-5 pass would be held falsely only by a pending MAC write of a
+       level-1 node with index I_5, and it loses the hold on its own
+       level-5 node. Neither can be pending when it issues. With one lane
+       the passes of a walk are 8 cycles apart, so the level-1 MAC write
+       (by S5+15 of its pass) lands before the level-5 pass issues 32
+       cycles after the level-1 pass. A parked level-1 result gets its pad
+       from the resumed level-2 pass and is written before the three
+       passes that follow it. The previous walk's level-5 MAC write lands
+       long before the next level-5 pass, because one walk is in flight at
+       a time. With two lanes the level-5 pass issues 16 cycles after the
+       level-1 pass, so for leaves 0 to 7 the mutant could delay it.
+   * - 98
+     - The reset of ``s4_valid`` in ``counter_cache`` lost (control)
+     - Survives, not visible at the ports. ``s4_valid`` then takes
+       ``s3_valid``, which is itself reset, so it can differ only in the
+       first cycle of a reset. ``s5_valid`` and ``version_valid`` are reset
+       in that cycle, and the S5 data that it may load is used only behind
+       ``s5_valid``. A reset of the logic lasts at least 8 cycles, so every
+       trace is gone when it ends. Only a reset of one cycle, below the
+       minimum, would show it.
+
+Mutants 5 (``~stopped`` in ``node_rsp_ready``) and 20 (``snap_busy`` in the
+last-feed term of lane 0) are proved equivalent by the command, and mutant
+10 (``~scan_en`` in a macro enable) is set aside by its rule for scan mode.
+Mutants 7 (an operand bit of a partial product in ``gf64_mul``) and 26 (the
+parked valid bit) are caught by ``+test=region``, by a wrong MAC and by a
+flush that never ends.
+
+19.6 What Is Not Run Here
+-------------------------
+
+The testbench on the synthesized and routed netlists (gatesim of the
+sign-off command) needs the one-lane netlists and runs under
+``make signoff``. The four-state reset check (``make xcheck``) runs on the
+RTL. The shortened two-lane runs check the rates and the miss paths of two
+lanes, and the other nine runs are made with one lane only.

@@ -69,7 +69,11 @@ Of the own checks, the scan shift through all 16 chains of the routed
 netlist, the four-state reset check, the cell audit and the final floorplan
 check pass. The clock report fails on the lead of two SRAM clock pins
 (`runs/reports/own_checks_route_third.txt`). At d6742e2 the twelve bench
-runs and the four-state reset check pass with one lane.
+runs and the four-state reset check pass with one lane. There the runs
+cover 100% of lines and 99.1% of branches, and catch 28 of 30 mutants over
+all modules and 19 of 20 in control logic (`make bench`). The test plan and
+the arguments for the surviving mutants are in section 19 of the
+specification.
 
 The supply grid has rails on M1 and M2 and straps on M9, without the M8
 straps of the plan. A strap joined to the rail under it put a via array
@@ -94,7 +98,9 @@ is signed off, and none has yet.
 | `make signoff` | Everything above, then `signoff run` on the whole configuration and the own checks below |
 | `make model` | The two Murphi models of the counter-tree protocol (needs the rumur package, outside CI) |
 | `make -C tests/formal gf64_mul` | Proof of the GF(2^64) multiplier against a plain reference |
-| `tests/run_two_lane.sh` | The two-lane build (`NUM_MULTIPLIERS = 2`) under a shortened workload, against 8, 24 and 8 cycles |
+| `make two-lane` | The two-lane build (`NUM_MULTIPLIERS = 2`) under a shortened workload, unshared and misses runs, against 8, 24 and 8 cycles (`tests/run_two_lane.sh`) |
+| `make pad-fault` | A pad answered for a wrong counter bit 50 must end the workload run in BENCH FAIL (`tests/run_pad_fault.sh`) |
+| `make reset-random` | The reset runs from an all-ones start and three random starts (`tests/run_reset_random.sh`) |
 
 ## Sign-off
 
