@@ -289,7 +289,7 @@ the parked register under a second miss.
      - R3. Reads go ahead of MAC writes, which take the two free cycles of
        every four.
      - ``+test=unshared`` and ``+test=workload`` with one lane,
-       ``tests/run_two_lane.sh`` with two
+       ``make two-lane`` with two
    * - 4
      - The level-5 pad, requested in the cycle after its S5, arrives one
        cycle behind the level-3 pad of the same lane. A lane that forms its
@@ -308,7 +308,7 @@ the parked register under a second miss.
      - R5. The snapshot register must be free at S5 and the earlier result
        must have had its pad requested by then. Its MAC write lands before
        the next snapshot's last block enters.
-     - ``+test=unshared`` with one lane, ``tests/run_two_lane.sh`` with two
+     - ``+test=unshared`` with one lane, ``make two-lane`` with two
    * - 6
      - With drain writes winning every meeting, lines accepted in every cycle
        behind a hitting line hold back its output read until the buffer is
@@ -432,7 +432,7 @@ the fault and the checks that cover the fix.
        latency stays at 8 cycles. No logic is added or removed to approach
        the estimate, and the two-lane build stays in the parameter's range.
      - ``make bench`` (one lane), the goals of ``make signoff`` (one-lane
-       limits, die area at most 39,500 um2), ``tests/run_two_lane.sh``
+       limits, die area at most 39,500 um2), ``make two-lane``
        (8, 24 and 8 cycles with two lanes)
    * - 2
      - The pin placer put the 1,064 node port pins into y 180 to 255 um of
@@ -535,13 +535,19 @@ Integrity-Tree Drain Buffer", section 16.
        ``+test=tamper``, ``+test=axi``, ``+test=reset_mid``,
        ``+test=reset_min``, ``+test=node_reset``, ``+test=random +seed=1``,
        ``+test=random +seed=2``)
-     - Pass at d6742e2 with one lane (``signoff run --only bench``). On the
-       two-lane RTL the reset, register and tamper runs and
-       ``+test=workload`` also passed from random and all-ones start
-       states.
-   * - ``tests/run_two_lane.sh``
-     - Builds the testbench with two lanes and checks a shortened workload
-       against 8, 24 and 8 cycles.
+     - Pass at d6742e2 with one lane (``make bench``), with 100% of lines
+       and 99.1% of branches covered and 28 of 30 mutants over all modules
+       and 19 of 20 in control logic caught ("Todi-ITDB Integrity-Tree
+       Drain Buffer", section 19). On the two-lane RTL the reset, register
+       and tamper runs and ``+test=workload`` also passed from random and
+       all-ones start states.
+   * - ``make two-lane``
+     - Passes at d6742e2. The testbench with two lanes measures 5.92, 24.00
+       and 8 cycles under the shortened workload, against 8, 24 and 8.
+   * - ``make pad-fault``, ``make reset-random``
+     - Pass at d6742e2. A pad answered for counter bit 50 inverted ends the
+       workload in BENCH FAIL, and the three reset runs pass from an
+       all-ones start and three random starts with one lane.
    * - ``make xcheck``
      - Passes at d6742e2. No control output is unknown in 422 cycles after
        the reset pins are released.
