@@ -1293,7 +1293,8 @@ above the leaves, and every leaf counter must equal the number of writes to
 its line.
 
 The keystream engine answers a request (address A, counter C) four cycles
-later with the pad below, where ``s`` is the splitmix64 finalizer.
+later with the pad below, where ``s`` is one step of splitmix64 (0x9E3779B97F4A7C15
+added modulo 2^64, then its finalizer).
 
   pad = s(s({30'b0, A} xor 0x5DEECE66D) xor {8'b0, C})
 
@@ -1323,9 +1324,9 @@ checks of section 19.1.
        of the lane count. From line 64 on, every line leaves exactly 6P
        cycles after the line one walk ahead of it (P = 8 /
        ``NUM_MULTIPLIERS``). Eight isolated hitting lines leave exactly 8
-       cycles after acceptance, and one with a drain write in every cycle
-       behind it leaves after 9, with ``drain_ready`` low in exactly the
-       lost cycle. No node is read.
+       cycles after acceptance. One with a drain write in every cycle behind
+       it leaves after at most 9, and ``drain_ready`` is low in exactly as
+       many of its next 8 cycles as it was delayed. No node is read.
    * - ``+test=unshared``
      - One line per leaf with every node cached. Figure
        ``unshared_line_interval`` against its limit, and from line 32 on
@@ -1367,9 +1368,9 @@ checks of section 19.1.
      - Random traffic with repeated addresses and lines outside the region
        under back-pressure, and ``ENABLE`` set again during a flush.
 
-Four more checks run outside the sign-off command, each from a make target
-that fails when its check fails. Each was seen to fail once on a bad input,
-as the table says.
+Four more checks run outside the sign-off command. Each exits with an error
+when its check fails, and each was seen to fail once on a bad input, as the
+table says.
 
 .. list-table::
    :header-rows: 1
@@ -1508,7 +1509,7 @@ of the 20. The mutants that need a word are given below.
    * - 100
      - ``read_pending`` stuck at 1 in ``rvalid_next`` of ``axi_regs``
        (control)
-     - Caught by every run at its first register access, because
+     - Caught by ``+test=region``, the first run tried, because
        ``s_axi_rvalid`` rises before an AR is accepted.
    * - 6
      - The ``ERROR_ADDR_HI`` case item of the AXI read mux compares with the
