@@ -1280,6 +1280,9 @@ test and every cycle.
   counters, which is its parent counter.
 * No handshake completes and every valid and ready output is low while the
   logic behind the port is in reset (section 3.2).
+* ``awready``, ``wready`` and ``arready`` stay low from the cycle after
+  their own handshake until the response handshake ("Todi-ITDB Ports and
+  Registers", section 6.4).
 * After an integrity error no port starts a new transfer, and ``irq`` rises
   only where an error is expected.
 * Every reset pulse is at least its minimum length (8 ``clk`` cycles for
@@ -1342,7 +1345,13 @@ checks of section 19.1.
      - Walks stopped at levels 0 to 4 with hitting lines and lines outside
        the region behind them, repeated slots of one leaf, two stopped walks
        under back-pressure, and the limit of 33 lines with ``line_ready``
-       held low.
+       held low. Four lines of one leaf accepted in cycles 0 to 3 on an
+       idle block make two walks (section 11.2). Groups of three lines
+       accepted behind a walk make one walk each, with the first line of a
+       group at every one of the 32 entries. A walk counts as its six pad
+       requests. With the line port held, a group's first entry is reused
+       by a new group while a versioned member still waits in the buffer,
+       with that member at every entry, and the member keeps its version.
    * - ``+test=region``
      - Lines outside the region, ``REGION_ERROR`` and its W1C with strobes,
        the region edges, lines behind a miss, a clear against a set at 15
@@ -1553,6 +1562,17 @@ last-feed term of lane 0) are proved equivalent by the command, and mutant
 Mutants 7 (an operand bit of a partial product in ``gf64_mul``) and 26 (the
 parked valid bit) are caught by ``+test=region``, by a wrong MAC and by a
 flush that never ends.
+
+A second draw (``--seed 2``) was run to review the testbench. Its first
+result, 24 of 30 and 19 of 20, led to the ready rule of section 19.1 and the
+three group tests of ``+test=walk_order``. They catch a lost ``wready``
+hold, a line that joins a group in the cycle in which it is taken, a lost
+youngest-group flag of one entry and a versioned entry counted as a member.
+Three of its survivors change nothing at the ports. One inverts the clock of
+a line macro, which the logic never reads in two consecutive cycles. One
+loses bit 6 of the held read address after the read data has been taken.
+One moves the reset of one LRU bit to another set, and an LRU bit is read
+only after two installs in its set, each of which writes it.
 
 19.6 What Is Not Run Here
 -------------------------
