@@ -1567,8 +1567,9 @@ A second draw (``--seed 2``) was run to review the testbench. Its first
 result, 24 of 30 and 19 of 20, led to the ready rule of section 19.1 and the
 three group tests of ``+test=walk_order``. They catch a lost ``wready``
 hold, a line that joins a group in the cycle in which it is taken, a lost
-youngest-group flag of one entry and a versioned entry counted as a member.
-Three of its survivors change nothing at the ports. One inverts the clock of
+youngest-group flag of one entry and a versioned entry counted as a member,
+and the draw now gives 27 of 30 and 20 of 20. Its three survivors change
+nothing at the ports. One inverts the clock of
 a line macro, which the logic never reads in two consecutive cycles. One
 loses bit 6 of the held read address after the read data has been taken.
 One moves the reset of one LRU bit to another set, and an LRU bit is read
