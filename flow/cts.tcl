@@ -384,24 +384,66 @@ for {set attempt 0} {$attempt < 4} {incr attempt} {
   set port_branches $corrected
 }
 
-# A gate whose best tap is still more than 15 ps early, or further off than
-# the tree's own tap, goes back to the tree's tap without the branch buffer
+# A branch that is still early gets delay buffers beside its gate, one at a
+# time, until its registers come within 5 ps of the target. A gate further
+# off than on the tree's own tap goes back to that tap.
+set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set delay_count 0
 set kept {}
 foreach branch $port_branches {
   lassign $branch gate registers buffer pin_x pin_y offset best best_error
   lassign [dict get $built_tap [$gate getName]] built_net built_error
-  if {$best_error < -15 || abs($built_error) <= abs($best_error)} {
+  if {$best_error < -5} {
+    hang_branch $buffer $best $fast_candidates
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
+    set stages 0
+    while {$stages < 8 && $best_error < -5} {
+      set clock_pin [$gate findITerm CLK]
+      set stage [odb::dbInst_create $block $delay_master "port_clock_delay_$delay_count"]
+      set stage_net [odb::dbNet_create $block "port_clock_delay_$delay_count"]
+      $stage_net setSigType CLOCK
+      incr delay_count
+      set upstream [$clock_pin getNet]
+      $clock_pin disconnect
+      [$stage findITerm A] connect $upstream
+      [$stage findITerm Y] connect $stage_net
+      $clock_pin connect $stage_net
+      $stage setLocation $pin_x $pin_y
+      $stage setPlacementStatus PLACED
+      incr stages
+      estimate_parasitics -placement
+      sta::worst_slack_cmd max
+      set best_error [expr {[gated_mean $registers fast] - $port_target}]
+    }
+    puts [format "cts: %-44s %d delay buffers, %.1f ps from target" [$gate getName] $stages $best_error]
+  }
+  if {abs($built_error) <= abs($best_error)} {
     set clock_pin [$gate findITerm CLK]
-    set branch_net [$clock_pin getNet]
+    set net [$clock_pin getNet]
     $clock_pin disconnect
     $clock_pin connect $built_net
-    odb::dbInst_destroy $buffer
-    odb::dbNet_destroy $branch_net
+    while {$net ne "NULL"} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      set upstream [expr {$driver ne "" && $driver ne $buffer ? [[$driver findITerm A] getNet] : "NULL"}]
+      if {$driver ne ""} {
+        odb::dbInst_destroy $driver
+      }
+      odb::dbNet_destroy $net
+      set net $upstream
+    }
     puts [format "cts: %-44s stays on the tree's tap (best branch %.1f ps, tree %.1f ps from target)" \
       [$gate getName] $best_error $built_error]
     continue
   }
-  hang_branch $buffer $best $fast_candidates
+  if {[[$buffer findITerm A] getNet] ne $best} {
+    hang_branch $buffer $best $fast_candidates
+  }
   lappend kept $branch
 }
 set port_branches $kept

@@ -20,7 +20,7 @@ THREADS         := 4
 # Detailed routing runs alone on the machine; its result is repeatable at a
 # fixed thread count, so the count is part of the stage's stamp.
 ROUTE_THREADS   := 12
-ROUTE_END_ITERATION := 12
+ROUTE_END_ITERATION := 20
 PYTHON          := python3
 OPENROAD        := openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PY     := openroad -no_init -exit -threads $(THREADS) -python
