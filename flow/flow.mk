@@ -396,16 +396,17 @@ final: $(BUILD)/final.odb $(BUILD)/final.gds
 
 HANDOFF         := $(BUILD)/handoff
 HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v \
-                   $(foreach corner,slow fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
+                   $(HANDOFF)/$(DESIGN)_physical.v \
+                   $(foreach corner,slow typical fast,$(HANDOFF)/$(DESIGN)_$(corner).lib $(HANDOFF)/$(DESIGN)_$(corner).spef) \
                    $(foreach mode,func shift,$(HANDOFF)/$(DESIGN)_$(mode).sdc)
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
 	cp $< $@
 
-$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v &: $(BUILD)/final.odb
+$(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v &: $(BUILD)/final.odb
 	@mkdir -p $(HANDOFF)
-	@INPUT=$< LEF=$(HANDOFF)/$(DESIGN).lef VERILOG=$(HANDOFF)/$(DESIGN).v \
+	@INPUT=$< LEF=$(HANDOFF)/$(DESIGN).lef VERILOG=$(HANDOFF)/$(DESIGN).v PHYSICAL_VERILOG=$(HANDOFF)/$(DESIGN)_physical.v \
 	$(OPENROAD) flow/handoff_abstract.tcl > $(LOGS)/handoff_abstract.log 2>&1 \
 	  || (tail -20 $(LOGS)/handoff_abstract.log; exit 1)
 
@@ -426,6 +427,34 @@ $(HANDOFF)/$(DESIGN)_%.sdc: $(BUILD)/final.odb $(HANDOFF)/$(DESIGN)_slow.spef co
 
 .PHONY: handoff
 handoff: $(HANDOFF_VIEWS)
+
+# The LEF and the SS Liberty are read back by OpenROAD and OpenSTA, and one
+# port-to-register path of the Liberty is compared with the flat timing. The
+# model leaves out the 5% derate of the flat timing on the clock and data
+# paths, so the two may differ by up to 40 ps.
+CHECK_PORT      := drain_data[0]
+
+.PHONY: handoff-check
+handoff-check: $(HANDOFF_VIEWS)
+	@mkdir -p $(HANDOFF)/check
+	@LEFS="$(LEFS)" BLOCK_LEF=$(HANDOFF)/$(DESIGN).lef BLOCK_LIB=$(HANDOFF)/$(DESIGN)_slow.lib \
+	CHECK_PORT='$(CHECK_PORT)' WORK_DIR=$(HANDOFF)/check \
+	RESULT=$(HANDOFF)/check/model.txt \
+	$(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check.log 2>&1 || (tail -20 $(LOGS)/handoff_check.log; exit 1)
+	@INPUT=$(BUILD)/final.odb CELL_LIBS="$(SLOW_LIBS)" MACRO_LIBS="$(MACRO_LIBS)" SPEF=$(HANDOFF)/$(DESIGN)_slow.spef \
+	SDC=$(HANDOFF)/views_func.sdc CHECK_PORT='$(CHECK_PORT)' RESULT=$(HANDOFF)/check/flat.txt \
+	$(OPENROAD) flow/handoff_flat.tcl > $(LOGS)/handoff_flat.log 2>&1 || (tail -20 $(LOGS)/handoff_flat.log; exit 1)
+	@grep -h '^handoff_check:' $(LOGS)/handoff_check.log $(LOGS)/handoff_flat.log | tee $(REPORTS)/handoff_check.txt
+	@cat $(HANDOFF)/check/model.txt $(HANDOFF)/check/flat.txt | awk ' \
+	  { value[$$1] = $$2 } \
+	  END { if (!("model_slack_ps" in value) || !("flat_slack_ps" in value) || !("ports" in value) || !("lef_pins" in value)) \
+	          { print "handoff_check: FAIL, a figure is missing"; exit 1 } \
+	        difference = value["model_slack_ps"] - value["flat_slack_ps"]; if (difference < 0) difference = -difference; \
+	        printf "handoff_check: %d LEF pins for %d ports, model and flat slack differ by %.1f ps (limit 40)\n", \
+	          value["lef_pins"], value["ports"], difference; \
+	        if (difference > 40 || value["lef_pins"] != value["ports"]) { print "handoff_check: FAIL"; exit 1 } \
+	        print "handoff_check: PASS" }' > $(HANDOFF)/check/verdict.txt; status=$$?; \
+	cat $(HANDOFF)/check/verdict.txt | tee -a $(REPORTS)/handoff_check.txt; exit $$status
 
 # ----------------------------------------------------------------------------
 # Checks run in continuous integration
