@@ -89,8 +89,9 @@ CAP_MARGIN      := 10
 
 # Engineering change. With 0 the stage times the routed database and
 # reports what it misses; with 1 it also repairs that by incremental
-# placement and routing, which costs a second detailed route. It times the
-# extracted layout at every corner that sign-off checks.
+# placement and routing, which costs a second detailed route, run at the
+# routing thread count. It times the extracted layout at every corner that
+# sign-off checks.
 ECO_REPAIR      := 1
 ECO_CORNERS     := slow typical fast
 
@@ -332,7 +333,7 @@ $(BUILD)/eco/5_3_fill_%.spef: $(BUILD)/5_3_fill.odb
 	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract_$*.log 2>&1 || (tail -20 $(LOGS)/eco_extract_$*.log; exit 1)
 
 $(STAMPS)/eco.sha: $(BUILD)/5_3_fill.odb $(ECO_SPEFS) FORCE
-	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(FILL_CELLS) iterations=$(ROUTE_END_ITERATION))
+	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	@echo "eco: $@"
@@ -340,7 +341,7 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ STAGE=eco SPEF="$(ECO_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) \
-	$(OPENROAD) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
+	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 	@grep '^eco:' $(LOGS)/eco.log
 	@cat $(REPORTS)/eco_summary.txt
 
