@@ -1004,39 +1004,32 @@ shorter than 5.4 um are dropped.
 17.6 Power Grid
 ---------------
 
-The cell rails are on M1 and M2. Each net has a 1.0 um vertical M9 strap
-every 5.4 um, and the M9 straps are the block's supply pins. The rails and
-the macros' M4 supply stripes reach M9 through via stacks of at most two cut
-columns, which stand every 2.7 um along each rail. M3 to M7 carry only
+The grid is built from three kinds of shape. The cell rails are 0.018 um
+wide on M1 and M2 along every row boundary, so VDD and VSS alternate every
+0.27 um. Vertical M9 straps 1.0 um wide carry the supply across the block,
+one of each net every 5.4 um with 1.7 um between a VDD and a VSS strap,
+which gives 25 straps of each net over the 135.65 um core. The M9 straps are
+the block's supply pins. The rails reach M9 through a via stack at every
+crossing with a strap of their net, two cut columns at 0.114 um pitch, so
+each rail is fed every 5.4 um. Each SRAM has its supply on M4 stripes, which
+reach the M9 straps above it by the same stacks. M3 to M7 carry only
 signals, and signal routing is set to M2 to M7.
 
+The 5.4 um strap pitch follows from the floorplan. Row pieces between two
+macro halos shorter than 5.4 um are dropped, so every row piece that
+remains is crossed by a strap of each net and fed from both ends of its
+rails within 5.4 um.
+
 M8 carries neither straps nor signals. M8 straps joined to the rails under
-them put a via array along their whole length, with a strip on every layer
-from M3 to M7 that no vertical route could cross, and global routing kept an
+them put a via array along their whole length, a strip on every layer from
+M3 to M7 that no vertical route could cross, and global routing kept an
 overflow of 78,948 (run record "Global route: via walls under the M8
-straps").
+straps"). Without them the stacks stand every 5.4 um along each rail and
+take two vertical tracks each.
 
 Static IR drop must stay within 3% per rail with 3.5 mW per active 64x256
 and 0.8 mW per 64x28. The drop measured by the sign-off command on the
-routed two-lane block is given below. The one-lane block has not been
-routed yet.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 20 40
-
-   * - Figure
-     - Limit
-     - Two lanes, ``route_third``
-   * - Static drop on VDD
-     - 3%
-     - 1.68%
-   * - Static drop on VSS
-     - 3%
-     - 1.68%
-   * - Power at TT
-     -
-     - 57.3 mW
+final layout, with the activity of the sustained workload, is given below.
 
 17.7 Timing
 -----------
