@@ -155,7 +155,9 @@ Scan is full. Every flop is a scan flop, in 16 chains stitched after global
 placement, and no chain mixes the two clock domains. Chains 0 to 14 hold the
 ``clk`` flops in equal slices from west to east, and chain 15 the
 ``axi_clk`` flops. The one-lane synthesis has 13,050 ``clk`` flops and 204
-``axi_clk`` flops, so every chain of ``clk`` flops is 870 long. Each stage
+``axi_clk`` flops, so every chain of ``clk`` flops is 870 long. After the
+clock tree the flops of each chain are ordered again by clock gate and leaf
+net (section 17.8), which keeps every chain's flops and length. Each stage
 shifts from QN into the next scan input, so a chain of odd length inverts.
 ``scan_en`` drives the test enable of every clock gate and forces the chip
 enable of every macro low. ``scan_in`` is not read by the RTL and
@@ -1072,13 +1074,16 @@ estimates.
 17.8 Clock Trees
 ----------------
 
-Each clock enters at the middle of the south edge. The flow's tree builder
-runs the top level of each tree from the port to the centre of its sinks
-and balances from there. The ``axi_clk`` tree holds 204 registers and the
-``clk`` tree 13,050, so a chain of buffers between the ``axi_clk``
-port and its tree root delays it until the two trees agree at the fast
-corner. The register bits that cross between the domains are budgeted for
-hold buffers.
+Each clock enters at the middle of the south edge. A trunk of buffers, one
+every 40 um, runs from the pin to the root buffer at the centre of the
+clock's sinks, and the tree is balanced from there. Leaf clusters hold at
+most 12 sinks within 30 um. After the branches below are hung, every driver
+whose register or SRAM clock pins are slower than 45 ps at SS is sized up,
+which leaves room below the 60 ps clock slew limit for the routed wires.
+The ``axi_clk`` tree holds 204 registers and the ``clk`` tree 13,050, so a
+chain of buffers between the ``axi_clk`` port and its tree root delays it
+until the two trees agree at the fast corner. The register bits that cross
+between the domains are budgeted for hold buffers.
 
 The SRAM clock pins are taken off the tree, and each is driven by a buffer
 of its own, hung on the tree net that puts the pin about 60 ps (about 35 ps
@@ -1086,6 +1091,20 @@ at FF) ahead of the register mean. That meets the 50 ps macro input hold
 without buffers. It costs the same amount of setup on the macro inputs,
 which are short paths from registers beside the pins, and adds it to the
 macro reads.
+
+The two clock gates that load only input-port registers (``fill_data``
+behind the node port and the drain port's input register) hang on a branch
+of their own that puts their registers about 25 ps ahead of the mean at FF.
+An input budget with a minimum delay of 0 counts from the mean, and a port
+register at the mean misses hold by the derate of its insertion. Sign-off
+holds every port register within 62.5 ps of the mean at every corner, and
+the lead at SS is about 1.8 times that at FF, which sets the 25 ps. A branch
+whose best tap is still early takes delay buffers beside its gate.
+
+The scan chains are ordered again after the tree, nearest flop first with
+a penalty of 40 um for leaving a clock gate and 10 um for leaving a leaf
+net, because a hop between two clock gates sees the derate of both branches
+in its hold check at FF.
 
 The clock figures of the routed two-lane block (run ``route_third``,
 ``make clock-report``) are given below. The limits are those of the
