@@ -443,9 +443,11 @@ the fault and the checks that cover the fix.
        DRC failures.
      - high
      - The pins of each port are spread over the whole edge of their band,
-       and the port inputs lose their hold trees (finding 3).
+       each layer at three tracks or more, and the node port also takes the
+       top 22.4 um of the middle band's east edge (89.3 um in all).
      - Routing markers, DRC and LVS of ``make signoff``. Shown by
-       ``route_third`` (4,607 markers).
+       ``route_third`` (4,607 markers). Covered by ``route_one_lane``:
+       0 markers after 8 iterations (run record "Route: one lane, pins at three tracks").
    * - 3
      - Hold repair added 12,402 buffers in 8,247 trees. All 512
        ``node_rsp_data`` bits and 454 ``drain_data`` bits carry about four
@@ -455,12 +457,16 @@ the fault and the checks that cover the fix.
        difference as data delay. Another 4,609 trees end on scan inputs,
        between chain neighbours on branches of different insertion delay.
      - medium
-     - The input-port registers are clocked from an earlier point of the
-       tree, so that the port inputs need no hold tree. The hold buffers of
-       each routed run are counted by cause (port inputs, scan neighbours,
-       domain crossings) in its run record.
+     - The clock gates of the input-port registers hang on a branch about
+       25 ps ahead of the register mean at FF, as far as sign-off's limit of
+       62.5 ps on port registers allows at SS. The scan chains are ordered
+       after the tree by clock gate and leaf net. ``flow/hold_buffers.py``
+       counts the hold buffers of a database by cause.
      - Hold at FF and TT in ``make signoff``, the count by cause. Shown by
-       ``route_third`` (-21.3 ps at FF on 351 scan inputs).
+       ``route_third`` (-21.3 ps at FF on 351 scan inputs). Covered by
+       ``route_one_lane``: 6,927 hold buffers on the final database (1,908
+       on port inputs, 1,116 on scan inputs), against 12,402 (run record
+       "Clock tree: hold buffers by cause").
    * - 4
      - The clock trees come from the tree builder with its own settings, not
        from the clock structure of the plan. The ``clk`` tree has 103.3 ps
@@ -469,12 +475,13 @@ the fault and the checks that cover the fix.
        SS (60 +/- 15 required), and 14 clock pins exceed the 60 ps clock
        slew at TT.
      - medium
-     - The trees are built by script to the plan's structure, with a trunk
-       from the south edge to the die centre, balanced from there, and the
-       input-port registers and the SRAM clock pins on branches of their
-       own.
+     - The trunk from each clock pin to its root is buffered every 40 um,
+       leaf clusters hold at most 12 sinks within 30 um, every clock driver
+       slower than 45 ps at SS is sized up, and the input-port registers and
+       the SRAM clock pins hang on branches of their own.
      - ``make clock-report`` at SS and FF, the clocks check of
-       ``make signoff``. Shown by ``route_third``.
+       ``make signoff``. Shown by ``route_third``. Covered by
+       ``route_one_lane`` (run record "Clock tree: slew and structure").
    * - 5
      - ``synth -flatten`` removes the module boundaries before
        ``opt_merge``, which joined the six ``rst_n`` copies into one pair
@@ -487,7 +494,7 @@ the fault and the checks that cover the fix.
        flattened after that with ``opt_clean`` only (d6742e2). Every copy
        keeps its own flops, 11 for the six ``rst_n`` copies.
      - ``make synth`` at d6742e2 (every copy in the netlist), slack of the
-       reset-gated outputs in ``make signoff``
+       reset-gated outputs in ``make signoff`` on ``route_one_lane``
    * - 6
      - The ECO stage of ``route_third`` ran in report-only mode
        (``ECO_REPAIR`` = 0), so hold at FF (-21.3 ps) and TT (-6.7 ps) and
@@ -497,7 +504,9 @@ the fault and the checks that cover the fix.
        database with the extracted parasitics of each corner
        (``ECO_REPAIR`` = 1) and routes the changed nets again.
      - Slack and electrical checks of ``make signoff``. Shown by
-       ``route_third``.
+       ``route_third``. Covered by ``route_one_lane``, whose ECO stage went
+       from -9.6 ps of setup, -7.1 ps of hold and 23 slew violations to
+       +16.8 ps, +10.0 ps and none, timed at SS, TT and FF.
    * - 7
      - M8 straps joined to the rails under them put a via array along each
        strap, a wall on M3 to M7 every 5.4 um, and global routing kept an
@@ -509,7 +518,9 @@ the fault and the checks that cover the fix.
        and M8 carries no signal, so the layer limits still hold. The drop
        met its limit without M8 (1.68% per rail on ``route_third``).
      - IR drop of ``make signoff``, routing layers in
-       ``make final-floorplan``. Shown by ``route_third``.
+       ``make final-floorplan``. Shown by ``route_third``. Covered by
+       ``route_one_lane``. The grid as built is derived in "Todi-ITDB
+       Integrity-Tree Drain Buffer", section 17.6.
 
 6. State of the Runs
 ====================

@@ -767,9 +767,8 @@ estimate, one lane, and the throughput limits halve (section 16.1). Nothing
 is added to or removed from the logic to approach the estimate.
 
 The table compares the plan's estimate with the two-lane run
-``place_second`` and with the one-lane synthesis (``make synth`` and
-``make floorplan`` at d6742e2), at SS. The one-lane block has not been
-placed yet, so its placed figures are not given.
+``place_second`` and with the one-lane run ``route_one_lane`` (synthesis
+at d6742e2, placement and routing at ae36d2a), at SS.
 
 .. list-table::
    :header-rows: 1
@@ -814,19 +813,28 @@ placed yet, so its placed figures are not given.
    * - SLVT share
      - at most 28%
      - 0.0% (20 cells after placement)
-     - 0.00% after synthesis
+     - 0.17% of the routed block (125 cells)
    * - Placed instances, taps included, before clock tree and hold buffers
      - about 50,000
      - 81,459
-     -
+     - 68,596
    * - Placed standard-cell area (um2)
      -
      - 11,908.7
+     - 10,003.0
+   * - Routed instances, taps included, fill excluded
+     - about 54,000 with port and scan hold buffers
      -
+     - 77,170
+   * - Of these, hold buffers
+     -
+     - 12,402 (``route_third``)
+     - 6,927
 
 The areas after synthesis are those of the Liberty files, and the areas
 without the mapping buffers are taken at the floorplan from the cell
-outlines. Clock-tree, hold and routing buffers add to the placed count.
+outlines. The routed one-lane block holds 71,603 cells with a function,
+clock tree and ties included, and 5,567 taps.
 
 17.2 Outline
 ------------

@@ -12,21 +12,27 @@ the standard-cell area, taps included. The runs before the full RTL used a
 stand-in top with the full port list and the eight macros, and their figures
 are not carried here.
 
-The table lists every run that reached a figure on the full RTL.
+The table lists every run that reached a figure on the full RTL. Markers
+are those of detailed routing, instances count the standard cells with taps
+(fill excluded), and hold buffers are those of hold repair (``hold<N>``).
 
-=================  ============  =========  ========  =====  ===========  =====  ========
-Run                Stage         Setup WNS  TNS       Hold   Overflow     DRC    Area um2
-=================  ============  =========  ========  =====  ===========  =====  ========
-place_abc_buffers  global place  stopped    stopped   n/a    not reached  n/a    n/a
-place_scan_enable  placement     -2,182.8   -5,318.4  +19.5  0.099        n/a    11,820.0
-place_first        placement     +62.0      0         +20.0  0.099        n/a    11,924.6
-place_second       placement     +105.2     0         +19.5  0.099        n/a    11,908.7
-cts_first          clock tree    +31.3      0         +7.7   n/a          n/a    13,183.3
-route_first        global route  stopped    stopped   n/a    78,948       n/a    13,183.3
-route_second       global route  stopped    stopped   n/a    2,687        n/a    13,183.3
-route_third        global route  +33.1      0         -3.9   0            n/a    13,183.3
-route_third        routed        +11.7      n/a       -21.3  0            4,607  13,183.3
-=================  ============  =========  ========  =====  ===========  =====  ========
+=================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
+Run                Stage         Setup WNS  TNS       Hold   Overflow     Markers  Area um2  Instances  Hold
+                                                                                                        buffers
+=================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
+place_abc_buffers  global place  stopped    stopped   n/a    not reached  n/a      n/a       n/a        n/a
+place_scan_enable  placement     -2,182.8   -5,318.4  +19.5  0.099        n/a      11,820.0  n/a        0
+place_first        placement     +62.0      0         +20.0  0.099        n/a      11,924.6  81,610     0
+place_second       placement     +105.2     0         +19.5  0.099        n/a      11,908.7  81,459     0
+cts_first          clock tree    +31.3      0         +7.7   n/a          n/a      13,183.3  95,788     12,402
+route_first        global route  stopped    stopped   n/a    78,948       n/a      13,183.3  95,788     12,402
+route_second       global route  stopped    stopped   n/a    2,687        n/a      13,183.3  95,788     12,402
+route_third        global route  +33.1      0         -3.9   0            n/a      13,183.3  95,788     12,402
+route_third        routed        +11.7      n/a       -21.3  0            4,607    13,183.3  95,788     12,402
+route_one_lane     placement     +76.3      0         +18.4  n/a          n/a      10,003.0  68,596     0
+route_one_lane     clock tree    +55.2      0         +7.8   n/a          n/a      10,673.7  75,277     5,165
+route_one_lane     global route  +29.9      0         -11.4  0            n/a      10,754.6  76,243     6,006
+=================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 place_second differs from place_first only in the
 RTL, whose node_req_write register gained its reset. Its worst clk path runs

@@ -59,6 +59,6 @@ Figure                                  route_third     route_one_lane
 clk mean insertion, SS / FF (ps)        479.4 / 277.7   444.6 / 262.8 (tree stage)
 Worst register clock slew at SS (ps)    not measured    51.3 (tree stage)
 Register clock pins over 45 ps at SS    not measured    39 (tree stage)
-Clock slew at TT, sign-off (ps)         98.9, 14 pins   see ``route_one_lane.rst``
+Clock slew at TT, sign-off (ps)         98.9, 14 pins   see the routing record
 axi_clk against clk at FF (ps)          -5.8            -4.4 (tree stage)
 ======================================  ==============  ==========================

@@ -52,8 +52,8 @@ buffers for each of the 1,024 data inputs.
 =========
 
 The run ``route_one_lane`` (one lane, commit ae36d2a) gave the figures
-below, at the clock-tree stage and after the repair on global-route
-parasitics.
+below, at the clock-tree stage, after the repair on global-route parasitics
+and after the ECO stage.
 
 .. code-block:: text
 
@@ -65,20 +65,20 @@ parasitics.
 
 The table compares the hold buffers by cause.
 
-==================================  ===========  ===============  ===============
-Cause                               route_third  route_one_lane,  route_one_lane,
-                                                 clock tree       global route
-==================================  ===========  ===============  ===============
-Scan input between neighbours       7,387        940              1,015
-Input port to port register         3,518        1,414            1,428
-Register to register                1,493        2,775            3,527
-Register to SRAM input              4            36               36
-Total                               12,402       5,165            6,006
-Share of instances                  13.8%        7.4%             8.5%
-==================================  ===========  ===============  ===============
+==============================  ===========  ==========  ============  ==========
+Cause                           route_third  One lane,   One lane,     One lane,
+                                             clock tree  global route  final
+==============================  ===========  ==========  ============  ==========
+Scan input between neighbours   7,387        940         1,015         1,116
+Input port to port register     3,518        1,414       1,428         1,908
+Register to register            1,493        2,775       3,527         3,867
+Register to SRAM input          4            36          36            36
+Total                           12,402       5,165       6,006         6,927
+Share of instances              13.8%        7.4%        8.5%          9.7%
+==============================  ===========  ==========  ============  ==========
 
-The count on the final database is kept in
-``reports/hold_buffers_final.txt``.
+The final database's count, after the ECO stage, is kept in
+``reports/hold_buffers_route_one_lane.txt``.
 
 5. Open
 =======

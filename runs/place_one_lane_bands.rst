@@ -44,5 +44,5 @@ need 89.3 um of edge at three tracks, now also take the top 22.4 um of the
 middle band's east edge.
 
 The second placement (same commit with the new shares) met setup at SS by
-+76.3 ps with 68,596 standard cells. Its routing is recorded in
-``route_one_lane.rst``.
++76.3 ps with 68,596 standard cells. Its routing is recorded in the run record "Route: one lane, pins at
+three tracks".

@@ -1,6 +1,6 @@
-=======================================
+========================================
 Global route: capacity reserve per layer
-=======================================
+========================================
 
 1. Symptom
 ==========

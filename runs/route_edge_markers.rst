@@ -92,6 +92,9 @@ violation:
    Short              528     52    519      7    315      5     63      2     31      1      4
    eolKeepOut         441      0    437      0    757      0    246      0     78      0     12
    [INFO ANT-0002] Found 0 net violations.
- The next run spreads the port pins over the whole edge of their band,
+
+The next run spreads the port pins over the whole edge of their band,
 clocks the input-port registers from an earlier point of the tree, and
-keeps the reset copies apart in synthesis (``synth_reset_copies.rst``).
+keeps the reset copies apart in synthesis (run record "Synthesis: the reset
+copies merged into one").
+Its result is in the run record "Route: one lane, pins at three tracks".

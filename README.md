@@ -94,13 +94,38 @@ is signed off, and none has yet.
 | `make cts` | Clock trees and timing repair at both corners |
 | `make route` | Global and detailed routing, and fill |
 | `make final` | ECO stage on the routed database, final database, netlist, DEF and GDS |
-| `make handoff` | Hand-off views (GDS, LEF abstract, netlist, Liberty and SPEF per corner, SDC per mode) |
+| `make handoff` | Hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF per corner, SDC per mode) |
+| `make handoff-check` | The LEF and Liberty read back by OpenROAD and OpenSTA, and one port path of the model compared with the flat timing |
 | `make signoff` | Everything above, then `signoff run` on the whole configuration and the own checks below |
 | `make model` | The two Murphi models of the counter-tree protocol (needs the rumur package, outside CI) |
 | `make -C tests/formal gf64_mul` | Proof of the GF(2^64) multiplier against a plain reference |
 | `make two-lane` | The two-lane build (`NUM_MULTIPLIERS = 2`) under a shortened workload, unshared and misses runs, against 8, 24 and 8 cycles (`tests/run_two_lane.sh`) |
 | `make pad-fault` | A pad answered for a wrong counter bit 50 must end the workload run in BENCH FAIL (`tests/run_pad_fault.sh`) |
 | `make reset-random` | The reset runs from an all-ones start and three random starts (`tests/run_reset_random.sh`) |
+
+## Hand-off views
+
+`make handoff` builds the views below from the final database
+(`build/todi_itdb/final.odb`, after the ECO stage) into
+`build/todi_itdb/handoff/`. The Liberty and SPEF of each corner come from a
+session of their own, with parasitics extracted from the routed layout and
+the functional constraints without the port driving cell.
+
+| View | Contents |
+|---|---|
+| `todi_itdb.gds` | Layout of the cells and wires. The SRAMs are empty cells, since the platform gives them no layout |
+| `todi_itdb.lef` | Abstract with the outline, every signal pin on its edge, the blockages of each layer and the M9 supply straps as VDD and VSS pins |
+| `todi_itdb.v` | Netlist without fill and taps |
+| `todi_itdb_physical.v` | Netlist with every fill, tap and cell |
+| `todi_itdb_slow.lib`, `_typical.lib`, `_fast.lib` | Timing model at SS, TT and FF, with the clock insertion in its arcs |
+| `todi_itdb_slow.spef`, `_typical.spef`, `_fast.spef` | Parasitics of the routed layout at each corner |
+| `todi_itdb_func.sdc`, `todi_itdb_shift.sdc` | Constraints of each mode, written from the final database |
+
+`make handoff-check` reads the LEF in OpenROAD and the SS Liberty in
+OpenSTA, through a wrapper of one instance. It compares one input port's
+path to its register in the model with the flat timing of the same path,
+with the port budget at 0 in both, and passes within 40 ps, since the model
+leaves out the 5% derate that the flat timing applies.
 
 ## Sign-off
 
