@@ -69,7 +69,36 @@ lassign [violations] setup hold slew capacitance
 puts [format "eco: before  setup %.1f ps  hold %.1f ps  slew %d  capacitance %d" \
   $setup $hold $slew $capacitance]
 
-set violated [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0}]
+# Output ports whose net also feeds logic. The scan order stage joins each
+# scan_out to the last flop of its chain, and where that flop's output also
+# feeds logic the port buffer was lost.
+proc unbuffered_outputs {} {
+  set ports {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "OUTPUT" || $net eq "NULL"} {
+      continue
+    }
+    set loads 0
+    set buffered 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} {
+        incr loads
+      } elseif {[string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        set buffered 1
+      }
+    }
+    if {$loads > 0 || !$buffered} {
+      lappend ports $bterm
+    }
+  }
+  return $ports
+}
+
+set unbuffered [unbuffered_outputs]
+puts "eco: [llength $unbuffered] output ports without a buffer of their own"
+
+set violated [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || [llength $unbuffered]}]
 if {!$violated} {
   puts "eco: nothing violates, no edit"
 } elseif {!$::env(ECO_REPAIR)} {
@@ -110,6 +139,28 @@ if {$violated && $::env(ECO_REPAIR)} {
   remove_fillers
   set_routing_layers -signal $::env(SIGNAL_LAYERS) -clock $::env(CLOCK_LAYERS)
   global_route -start_incremental
+
+  # Each such port gets a buffer beside its pin, as the placement stage gave
+  # every port
+  set port_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+  set core [$block getCoreArea]
+  foreach bterm $unbuffered {
+    set net [$bterm getNet]
+    set name [$bterm getName]
+    set buffer [odb::dbInst_create $block $port_master "eco_output_[regsub -all {[\[\]]} $name _]"]
+    set output [odb::dbNet_create $block "eco_output_net_[regsub -all {[\[\]]} $name _]"]
+    $bterm disconnect
+    $bterm connect $output
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $output
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - [[$buffer getMaster] getWidth])}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - [[$buffer getMaster] getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    puts "eco: output buffer for $name"
+  }
+  global_connect
 
   # Changed nets are estimated from Steiner trees and the rest keep their
   # extracted parasitics. Buffer trees built from the global routes stored
