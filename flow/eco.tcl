@@ -98,7 +98,9 @@ proc unbuffered_outputs {} {
 set unbuffered [unbuffered_outputs]
 puts "eco: [llength $unbuffered] output ports without a buffer of their own"
 
-set violated [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || [llength $unbuffered]}]
+# The clock edits below are judged inside the repair, so every repair run
+# goes through it
+set violated [expr {$setup < 0 || $hold < 0 || $slew > 0 || $capacitance > 0 || [llength $unbuffered] || $::env(ECO_REPAIR)}]
 if {!$violated} {
   puts "eco: nothing violates, no edit"
 } elseif {!$::env(ECO_REPAIR)} {
@@ -167,6 +169,187 @@ if {$violated && $::env(ECO_REPAIR)} {
   # with the database can miss pins (RSZ-0074). repair_timing itself switches
   # to the routes on a routed database.
   est::set_parasitics_src placement
+
+  # --------------------------------------------------------------------------
+  # Clock edits
+  # --------------------------------------------------------------------------
+
+  # The port clock gates' early branches, tuned at FF on placement
+  # parasitics, left some port registers more than sign-off's 62.5 ps ahead
+  # of the register mean at SS. A delay buffer goes in front of such a gate
+  # until its earliest register is within PORT_SKEW_PS of the mean.
+  proc pin_arrival {pin corner} {
+    set vertex [lindex [[get_pins $pin] vertices] 0]
+    set found [::clock_arrival::at_vertex $vertex rise 1]
+    foreach clock [dict keys $found] {
+      if {[dict exists $found $clock $corner]} {
+        return [sta::time_sta_ui [dict get $found $clock $corner]]
+      }
+    }
+    return ""
+  }
+
+  proc gated_registers {gate} {
+    set registers {}
+    set nets [list [[$gate findITerm GCLK] getNet]]
+    while {[llength $nets]} {
+      set net [lindex $nets 0]
+      set nets [lrange $nets 1 end]
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set inst [$iterm getInst]
+        if {[string match {BUF*} [[$inst getMaster] getName]]} {
+          lappend nets [[$inst findITerm Y] getNet]
+        } elseif {[$inst findITerm D] ne "NULL"} {
+          lappend registers $inst
+        }
+      }
+    }
+    return $registers
+  }
+
+  proc earliest {registers corner} {
+    set first 1e9
+    foreach inst $registers {
+      set pin "[$inst getName]/CLK"
+      set arrival [pin_arrival $pin $corner]
+      if {$arrival ne ""} {
+        set first [expr {min($first, $arrival)}]
+      }
+    }
+    return $first
+  }
+
+  set port_gates {}
+  foreach inst [$block getInsts] {
+    if {![string match port_clock_buffer_* [$inst getName]]} {
+      continue
+    }
+    set net [[$inst findITerm Y] getNet]
+    while {$net ne "NULL"} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set next [$iterm getInst]
+        }
+      }
+      if {$next eq "" || [string match ICG* [[$next getMaster] getName]]} {
+        if {$next ne ""} {
+          lappend port_gates $next
+        }
+        break
+      }
+      set net [[$next findITerm Y] getNet]
+    }
+  }
+
+  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+  set delay_count 0
+  foreach gate $port_gates {
+    set registers [gated_registers $gate]
+    sta::worst_slack_cmd max
+    set lead [expr {[mean_clock_arrival clk slow] - [earliest $registers slow]}]
+    set stages 0
+    while {$lead > $::env(PORT_SKEW_PS) && $stages < 6} {
+      set clock_pin [$gate findITerm CLK]
+      set stage [odb::dbInst_create $block $delay_master "eco_port_delay_$delay_count"]
+      set stage_net [odb::dbNet_create $block "eco_port_delay_net_$delay_count"]
+      $stage_net setSigType CLOCK
+      incr delay_count
+      set upstream [$clock_pin getNet]
+      $clock_pin disconnect
+      [$stage findITerm A] connect $upstream
+      [$stage findITerm Y] connect $stage_net
+      $clock_pin connect $stage_net
+      $stage setLocation {*}[$gate getLocation]
+      $stage setPlacementStatus PLACED
+      incr stages
+      sta::worst_slack_cmd max
+      set lead [expr {[mean_clock_arrival clk slow] - [earliest $registers slow]}]
+    }
+    puts [format "eco: %s, %d delay buffers, earliest register %.1f ps ahead of the mean at SS" \
+      [$gate getName] $stages $lead]
+  }
+
+  # Clock nets whose register pins are slower than CLOCK_SLEW_PS at SS on the
+  # extracted wires: the driver is sized up, or at its largest the loads are
+  # split in two halves, each behind a buffer at its centre.
+  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+  set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+  set split_count 0
+  for {set round 0} {$round < 3} {incr round} {
+    sta::worst_slack_cmd max
+    set slow_nets [dict create]
+    foreach pin [all_registers -clock_pins] {
+      set slew [get_property $pin slew_max]
+      if {$slew eq "" || $slew <= $::env(CLOCK_SLEW_PS)} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {[string match *dbITerm $iterm] && [$iterm getNet] ne "NULL"} {
+        dict set slow_nets [[$iterm getNet] getName] [$iterm getNet]
+      }
+    }
+    if {![dict size $slow_nets]} {
+      break
+    }
+    set resized 0
+    set split 0
+    foreach net [dict values $slow_nets] {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq ""} {
+        continue
+      }
+      set index [lsearch $sizes [[$driver getMaster] getName]]
+      if {$index >= 0 && $index + 1 < [llength $sizes]} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+        incr resized
+        continue
+      }
+      set loads {}
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          set box [[$iterm getInst] getBBox]
+          lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+      }
+      set xs [lmap load $loads {lindex $load 1}]
+      set ys [lmap load $loads {lindex $load 2}]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+      set loads [lsort -integer -index $axis $loads]
+      set middle [expr {[llength $loads] / 2}]
+      foreach part [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
+        if {![llength $part]} {
+          continue
+        }
+        set buffer [odb::dbInst_create $block $split_master "eco_clock_split_$split_count"]
+        set output [odb::dbNet_create $block "eco_clock_split_net_$split_count"]
+        $output setSigType CLOCK
+        incr split_count
+        foreach load $part {
+          [lindex $load 0] disconnect
+          [lindex $load 0] connect $output
+        }
+        [$buffer findITerm A] connect $net
+        [$buffer findITerm Y] connect $output
+        set x [expr {int([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part])}]
+        set y [expr {int([tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part])}]
+        $buffer setLocation $x $y
+        $buffer setPlacementStatus PLACED
+      }
+      incr split
+    }
+    puts "eco: clock slew round $round, [dict size $slow_nets] nets over $::env(CLOCK_SLEW_PS) ps, $resized drivers sized up, $split nets split"
+  }
+  global_connect
 
   if {$slew > 0 || $capacitance > 0} {
     repair_design

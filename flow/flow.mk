@@ -94,6 +94,10 @@ CAP_MARGIN      := 10
 # sign-off checks.
 ECO_REPAIR      := 1
 ECO_CORNERS     := slow typical fast
+# Port registers within 55 ps of the mean at SS (sign-off allows 62.5), and
+# register clock pins within 50 ps at SS (sign-off allows 60 at TT)
+ECO_PORT_SKEW_PS := 55
+ECO_CLOCK_SLEW_PS := 50
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -333,11 +337,12 @@ $(BUILD)/eco/5_3_fill_%.spef: $(BUILD)/5_3_fill.odb
 	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract_$*.log 2>&1 || (tail -20 $(LOGS)/eco_extract_$*.log; exit 1)
 
 $(STAMPS)/eco.sha: $(BUILD)/5_3_fill.odb $(ECO_SPEFS) FORCE
-	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
+	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SLEW_PS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	@echo "eco: $@"
 	@$(STAGE_ENV) CORNERS="$(ECO_CORNERS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+	PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
 	INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ STAGE=eco SPEF="$(ECO_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) \
