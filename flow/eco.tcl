@@ -273,6 +273,45 @@ if {$violated && $::env(ECO_REPAIR)} {
       [$gate getName] $stages $lead]
   }
 
+  # The SRAM branches were set 60 ps ahead of the register mean at SS on
+  # placement parasitics, and the routed register tree came out slower. A
+  # delay buffer goes in front of an SRAM clock pin that leads by more than
+  # MACRO_LEAD_PS plus 8 ps.
+  set macro_target $::env(MACRO_LEAD_PS)
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set pin "[$inst getName]/clk"
+    sta::worst_slack_cmd max
+    set lead [expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}]
+    set stages 0
+    while {$lead > $macro_target + 8 && $stages < 5} {
+      set stage [odb::dbInst_create $block $delay_master "eco_macro_delay_$delay_count"]
+      set stage_net [odb::dbNet_create $block "eco_macro_delay_net_$delay_count"]
+      $stage_net setSigType CLOCK
+      incr delay_count
+      set upstream [$clock_pin getNet]
+      $clock_pin disconnect
+      [$stage findITerm A] connect $upstream
+      [$stage findITerm Y] connect $stage_net
+      $clock_pin connect $stage_net
+      set driver ""
+      foreach iterm [$upstream getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      $stage setLocation {*}[$driver getLocation]
+      $stage setPlacementStatus PLACED
+      incr stages
+      sta::worst_slack_cmd max
+      set lead [expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}]
+    }
+    puts [format "eco: %s, %d delay buffers, %.1f ps ahead of the mean at SS" $pin $stages $lead]
+  }
+
   # Clock nets whose register pins are slower than CLOCK_SLEW_PS at SS on the
   # extracted wires: the driver is sized up, or at its largest the loads are
   # split in two halves, each behind a buffer at its centre.

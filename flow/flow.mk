@@ -98,6 +98,8 @@ ECO_CORNERS     := slow typical fast
 # register clock pins within 50 ps at SS (sign-off allows 60 at TT)
 ECO_PORT_SKEW_PS := 55
 ECO_CLOCK_SLEW_PS := 50
+# SRAM clock pins about 60 ps ahead of the register mean at SS
+ECO_MACRO_LEAD_PS := 60
 
 # ----------------------------------------------------------------------------
 # Stage stamps
@@ -337,12 +339,12 @@ $(BUILD)/eco/5_3_fill_%.spef: $(BUILD)/5_3_fill.odb
 	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract_$*.log 2>&1 || (tail -20 $(LOGS)/eco_extract_$*.log; exit 1)
 
 $(STAMPS)/eco.sha: $(BUILD)/5_3_fill.odb $(ECO_SPEFS) FORCE
-	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SLEW_PS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
+	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_MACRO_LEAD_PS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	@echo "eco: $@"
 	@$(STAGE_ENV) CORNERS="$(ECO_CORNERS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
-	PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) \
+	PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) MACRO_LEAD_PS=$(ECO_MACRO_LEAD_PS) \
 	INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ STAGE=eco SPEF="$(ECO_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
 	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) \

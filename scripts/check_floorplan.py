@@ -206,12 +206,22 @@ def check_layers(block, tech, signal_layers):
 # Final database
 # ----------------------------------------------------------------------------
 
+# The 1:2 outline is the core's. The die adds the same margin on every side,
+# which brings a 1:2 core of 270 um to 1:1.96, as planned.
+DIE_MARGIN_UM = 2.16
+
+
 def check_outline(block, dbu):
     die = block.getDieArea()
     core = block.getCoreArea()
-    aspect = die.dy() / die.dx()
+    aspect = core.dy() / core.dx()
     check(abs(aspect - ASPECT_RATIO) <= 0.02 * ASPECT_RATIO,
-          f"outline is {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um, not twice as tall as wide")
+          f"core is {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um, not twice as tall as wide")
+    margins = [core.xMin() - die.xMin(), core.yMin() - die.yMin(),
+               die.xMax() - core.xMax(), die.yMax() - core.yMax()]
+    check(all(abs(margin - DIE_MARGIN_UM * dbu) <= 1 for margin in margins),
+          f"die margins {[margin / dbu for margin in margins]} um, not {DIE_MARGIN_UM} um on every side")
+    aspect = die.dy() / die.dx()
     print(f"  outline      die {die.dx() / dbu:.2f} x {die.dy() / dbu:.2f} um (height {aspect:.3f} "
           f"times the width), core {core.dx() / dbu:.2f} x {core.dy() / dbu:.2f} um")
 
