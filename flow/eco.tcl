@@ -274,42 +274,71 @@ if {$violated && $::env(ECO_REPAIR)} {
   }
 
   # The SRAM branches were set 60 ps ahead of the register mean at SS on
-  # placement parasitics, and the routed register tree came out slower. A
-  # delay buffer goes in front of an SRAM clock pin that leads by more than
-  # MACRO_LEAD_PS plus 8 ps.
+  # placement parasitics, and the routed register tree came out slower. The
+  # buffer of a branch that leads by more than MACRO_LEAD_PS plus 8 ps is
+  # made weaker, one drive at a time, and then a small buffer goes in front
+  # of the pin. A step that would bring the lead under MACRO_LEAD_PS less
+  # 12 ps is undone.
   set macro_target $::env(MACRO_LEAD_PS)
+  set weaker {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+  proc macro_lead {pin} {
+    sta::worst_slack_cmd max
+    expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}
+  }
+
   foreach inst [$block getInsts] {
     if {![[$inst getMaster] isBlock]} {
       continue
     }
     set clock_pin [$inst findITerm clk]
     set pin "[$inst getName]/clk"
-    sta::worst_slack_cmd max
-    set lead [expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}]
-    set stages 0
-    while {$lead > $macro_target + 8 && $stages < 5} {
-      set stage [odb::dbInst_create $block $delay_master "eco_macro_delay_$delay_count"]
-      set stage_net [odb::dbNet_create $block "eco_macro_delay_net_$delay_count"]
-      $stage_net setSigType CLOCK
-      incr delay_count
-      set upstream [$clock_pin getNet]
-      $clock_pin disconnect
-      [$stage findITerm A] connect $upstream
-      [$stage findITerm Y] connect $stage_net
-      $clock_pin connect $stage_net
+    set lead [macro_lead $pin]
+    set steps {}
+    while {$lead > $macro_target + 8 && [llength $steps] < 5} {
+      set branch_net [$clock_pin getNet]
       set driver ""
-      foreach iterm [$upstream getITerms] {
+      foreach iterm [$branch_net getITerms] {
         if {[$iterm isOutputSignal]} {
           set driver [$iterm getInst]
         }
       }
-      $stage setLocation {*}[$driver getLocation]
-      $stage setPlacementStatus PLACED
-      incr stages
-      sta::worst_slack_cmd max
-      set lead [expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}]
+      set index [lsearch $weaker [[$driver getMaster] getName]]
+      if {$index >= 0 && $index + 1 < [llength $weaker]} {
+        set old_master [$driver getMaster]
+        $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index + 1}]]]
+        set new_lead [macro_lead $pin]
+        if {$new_lead < $macro_target - 12} {
+          $driver swapMaster $old_master
+          break
+        }
+        lappend steps "[[$driver getMaster] getName]"
+      } else {
+        set stage [odb::dbInst_create $block $stage_master "eco_macro_delay_$delay_count"]
+        set stage_net [odb::dbNet_create $block "eco_macro_delay_net_$delay_count"]
+        $stage_net setSigType CLOCK
+        incr delay_count
+        $clock_pin disconnect
+        [$stage findITerm A] connect $branch_net
+        [$stage findITerm Y] connect $stage_net
+        $clock_pin connect $stage_net
+        $stage setLocation {*}[$driver getLocation]
+        $stage setPlacementStatus PLACED
+        set new_lead [macro_lead $pin]
+        if {$new_lead < $macro_target - 12} {
+          $clock_pin disconnect
+          $clock_pin connect $branch_net
+          odb::dbInst_destroy $stage
+          odb::dbNet_destroy $stage_net
+          break
+        }
+        lappend steps "stage"
+      }
+      set lead $new_lead
     }
-    puts [format "eco: %s, %d delay buffers, %.1f ps ahead of the mean at SS" $pin $stages $lead]
+    puts [format "eco: %s, %s, %.1f ps ahead of the mean at SS" $pin \
+      [expr {[llength $steps] ? [join $steps ", "] : "unchanged"}] $lead]
   }
 
   # Clock nets whose register pins are slower than CLOCK_SLEW_PS at SS on the
