@@ -280,7 +280,8 @@ if {$violated && $::env(ECO_REPAIR)} {
   # of the pin. A step that would bring the lead under MACRO_LEAD_PS less
   # 12 ps is undone.
   set macro_target $::env(MACRO_LEAD_PS)
-  set weaker {BUFx4_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  set weaker {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+              BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
   set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
   proc macro_lead {pin} {
