@@ -464,9 +464,11 @@ the fault and the checks that cover the fix.
        counts the hold buffers of a database by cause.
      - Hold at FF and TT in ``make signoff``, the count by cause. Shown by
        ``route_third`` (-21.3 ps at FF on 351 scan inputs). Covered by
-       ``route_one_lane``: 6,927 hold buffers on the final database (1,908
-       on port inputs, 1,116 on scan inputs), against 12,402 (run record
-       "Clock tree: hold buffers by cause").
+       ``route_one_lane``: 7,276 hold buffers on the final database (2,312
+       on port inputs, 1,111 on scan inputs), against 12,402 (run record
+       "Clock tree: hold buffers by cause"). Hold itself still misses there
+       (-22.5 ps at FF), after the ECO's clock edits, and stands in
+       ``signoff/pending``.
    * - 4
      - The clock trees come from the tree builder with its own settings, not
        from the clock structure of the plan. The ``clk`` tree has 103.3 ps
@@ -481,7 +483,10 @@ the fault and the checks that cover the fix.
        the SRAM clock pins hang on branches of their own.
      - ``make clock-report`` at SS and FF, the clocks check of
        ``make signoff``. Shown by ``route_third``. Covered by
-       ``route_one_lane`` (run record "Clock tree: slew and structure").
+       ``route_one_lane`` (run record "Clock tree: slew and structure"):
+       clock slew 56.1 ps at TT, clk and axi_clk within 7.0 ps at FF. Four
+       SRAM pins still lie outside their lead and stand in
+       ``signoff/pending``.
    * - 5
      - ``synth -flatten`` removes the module boundaries before
        ``opt_merge``, which joined the six ``rst_n`` copies into one pair
@@ -504,9 +509,11 @@ the fault and the checks that cover the fix.
        database with the extracted parasitics of each corner
        (``ECO_REPAIR`` = 1) and routes the changed nets again.
      - Slack and electrical checks of ``make signoff``. Shown by
-       ``route_third``. Covered by ``route_one_lane``, whose ECO stage went
-       from -9.6 ps of setup, -7.1 ps of hold and 23 slew violations to
-       +16.8 ps, +10.0 ps and none, timed at SS, TT and FF.
+       ``route_third``. Covered by ``route_one_lane``. Its first sign-off
+       run, with an ECO that repaired timing only, met setup and hold at
+       every corner with no slew violation. The second, whose ECO also
+       edited clocks, misses hold (run record "ECO: clocks and ports of the
+       routed block").
    * - 7
      - M8 straps joined to the rails under them put a via array along each
        strap, a wall on M3 to M7 every 5.4 um, and global routing kept an
@@ -578,6 +585,14 @@ Integrity-Tree Drain Buffer", section 16.
    * - Mutants and coverage (``make bench``)
      - Pass on the two-lane RTL, with 26 of 30 mutants over all modules and
        19 of 20 in control logic, 100% of lines and 99.6% of branches.
+   * - ``make signoff`` on run ``route_one_lane`` (run 2)
+     - SIGNOFF FAIL with 25 checks passing. Routing (0 markers), DRC, LVS,
+       setup at every corner (worst +12.9 ps), clock slew (56.1 ps at TT),
+       IR drop (1.68% per rail at 52.6 mW), equivalence, gate-level
+       simulation and every function check pass. Hold misses by 22.5 ps at
+       FF, and seven port registers lie 63.0 ps from the mean at SS. Of the
+       own checks, the clock report fails on four SRAM pins. Every miss is
+       listed in ``signoff/pending``.
    * - ``make signoff`` on run ``route_third``
      - Setup met in both modes at SS, TT and FF (worst +11.7 ps, func at
        SS). The testbench passes on the synthesized and the routed netlist,

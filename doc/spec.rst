@@ -1041,8 +1041,63 @@ Static IR drop must stay within 3% per rail with 3.5 mW per active 64x256
 and 0.8 mW per 64x28. The drop measured by the sign-off command on the
 final layout, with the activity of the sustained workload, is given below.
 
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Limit
+     - Two lanes, ``route_third``
+     - One lane, ``route_one_lane``
+   * - Static drop on VDD
+     - 3%
+     - 1.68%
+     - 1.68% (11.8 mV)
+   * - Static drop on VSS
+     - 3%
+     - 1.68%
+     - 1.68% (11.8 mV)
+   * - Power at TT
+     -
+     - 57.3 mW
+     - 52.6 mW, of which 40.9 mW in the SRAMs
+
+In ``route_one_lane`` the worst point of each rail lies at a tag macro in
+the middle of the die.
+
 17.7 Timing
 -----------
+
+The routed one-lane block (run ``route_one_lane``, full sign-off run 2)
+was timed with parasitics extracted from the layout, 40 ps of setup and
+8 ps of hold uncertainty and 5% derate. The worst slack at each corner is
+given below. Paths through the SRAMs rest on their typical-only timing
+views and are estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 20 20 44
+
+   * - Corner
+     - Setup (ps)
+     - Hold (ps)
+     - Worst endpoint
+   * - SS
+     - +12.9
+     - -13.8
+     - setup ``root_counters[51]``, hold ``input_addr[39]`` from its port
+   * - TT
+     - +243.1
+     - -13.5
+     - hold ``input_data[281]`` scan input
+   * - FF
+     - +325.2
+     - -22.5
+     - hold at the ``u_line_high`` address pin
+
+The hold misses came with the clock edits of the ECO stage (section 17.8).
+The first sign-off run on the same routed database, before those edits, met
+hold by +4.8 ps at FF and +16.7 ps at TT and SS.
 
 The placed two-lane design (run ``place_second``) meets setup at the slow
 corner with ideal clocks, 40 ps of setup uncertainty and 5% derate (10% on
@@ -1114,45 +1169,41 @@ a penalty of 40 um for leaving a clock gate and 10 um for leaving a leaf
 net, because a hop between two clock gates sees the derate of both branches
 in its hold check at FF.
 
-The clock figures of the routed two-lane block (run ``route_third``,
-``make clock-report``) are given below. The limits are those of the
-project's own clock report.
+The clock figures of the routed blocks (``make clock-report``) are given
+below. The limits are those of the project's own clock report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 36 24 20 20
+   :widths: 30 22 24 24
 
    * - Figure
      - Limit
-     - SS
-     - FF
+     - ``route_third``, SS / FF
+     - ``route_one_lane``, SS / FF
    * - ``clk`` mean insertion (ps)
      -
-     - 479.4
-     - 277.7
-   * - ``clk`` skew (ps)
+     - 479.4 / 277.7
+     - 461.9 / 275.0
+   * - ``clk`` spread (ps)
      -
-     - 103.3
-     - 72.1
-   * - ``axi_clk`` mean insertion (ps)
-     -
-     - 462.6
-     - 271.9
-   * - ``axi_clk`` skew (ps)
-     -
-     - 14.5
-     - 13.1
+     - 103.3 / 72.1
+     - 157.6 / 95.7
    * - ``axi_clk`` mean minus ``clk`` mean (ps)
      - within 10 at FF
-     - -16.8
-     - -5.8
+     - -16.8 / -5.8
+     - -12.3 / -7.0
    * - SRAM clock lead (ps)
      - 60 +/- 15 at SS, 35 +/- 15 at FF
-     - 58.7 to 77.1
-     - 26.5 to 57.2
+     - 58.7 to 77.1 / 26.5 to 57.2
+     - 8.4 to 87.2 / -5.1 to 53.3
+   * - Register clock slew, worst at TT (ps)
+     - 60
+     - 98.9
+     - 56.1
 
-The pins of ``u_data_high0`` and ``u_line_low`` lead by more than the
-limit at both corners.
+Four SRAM pins of ``route_one_lane`` lie outside their lead. The ECO stage
+weakened their early branches, and its clock-slew step then sized three of
+them up again and put a buffer in front of ``u_line_high``.
 
 18. Model Checking
 ==================

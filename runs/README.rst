@@ -32,7 +32,15 @@ route_third        routed        +11.7      n/a       -21.3  0            4,607 
 route_one_lane     placement     +76.3      0         +18.4  n/a          n/a      10,003.0  68,596     0
 route_one_lane     clock tree    +55.2      0         +7.8   n/a          n/a      10,673.7  75,277     5,165
 route_one_lane     global route  +29.9      0         -11.4  0            n/a      10,754.6  76,243     6,006
+route_one_lane     routed        n/a        n/a       n/a    0            0        n/a       n/a        6,006
+route_one_lane     ECO, run 1    +12.9      0         +4.8   0            0        10,660.5  77,170     6,927
+route_one_lane     ECO, run 2    +12.9      0         -22.5  0            0        10,693.7  77,552     7,276
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
+
+The two ECO rows give the slack of the full sign-off run on the final
+database, the worst over SS, TT and FF. Run 1 repaired timing only. Run 2
+added the clock edits of the run record "ECO: clocks and ports of the
+routed block", and is the run that the README cites.
 
 place_second differs from place_first only in the
 RTL, whose node_req_write register gained its reset. Its worst clk path runs
@@ -76,11 +84,20 @@ flow.
   port edges, and the iteration limit of the router.
 - ``synth_reset_copies.rst``: the reset copies merged by synthesis, and the
   slack of the reset-gated outputs.
+- ``place_one_lane_bands.rst``: band heights of the one-lane block at equal
+  use.
+- ``cts_hold_causes.rst``: hold buffers by cause, scan order by clock gate
+  and the early port clock gates.
+- ``cts_clock_slew.rst``: the clock trunk, leaf clusters and driver sizing.
+- ``route_one_lane.rst``: pins at three tracks, and detailed routing to no
+  marker.
+- ``eco_route_one_lane.rst``: the clock and port edits of the ECO stage, and
+  the two sign-off runs.
 
 ``signoff.csv`` is written by ``signoff run --record`` (through ``make
 signoff SIGNOFF_ARGS=--record``) and holds the main figures of the last full
-sign-off run, on route_third. The verdict lines of that run are kept in
-``reports/signoff_full.txt``.
+sign-off run, run 2 on route_one_lane. The verdict lines of that run are
+kept in ``reports/signoff_full.txt``.
 
 Excerpts of the stage reports are kept in ``reports/``: the clock insertion
 per clock and per SRAM pin, the slack summaries after the clock tree and

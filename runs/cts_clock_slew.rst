@@ -51,14 +51,23 @@ delay chain had been set.
 =========
 
 The table compares the trees at the clock-tree stage, with placement
-parasitics, and on the final database as the clock report measures them.
+parasitics, and on the final database of ``route_one_lane`` (run 2), as
+sign-off and the clock report measure them.
 
-======================================  ==============  ==========================
-Figure                                  route_third     route_one_lane
-======================================  ==============  ==========================
-clk mean insertion, SS / FF (ps)        479.4 / 277.7   444.6 / 262.8 (tree stage)
-Worst register clock slew at SS (ps)    not measured    51.3 (tree stage)
-Register clock pins over 45 ps at SS    not measured    39 (tree stage)
-Clock slew at TT, sign-off (ps)         98.9, 14 pins   see the routing record
-axi_clk against clk at FF (ps)          -5.8            -4.4 (tree stage)
-======================================  ==============  ==========================
+======================================  ==============  ==============  ==============
+Figure                                  route_third     Tree stage      Final, run 2
+======================================  ==============  ==============  ==============
+clk mean insertion, SS / FF (ps)        479.4 / 277.7   444.6 / 262.8   461.9 / 275.0
+clk spread, SS / FF (ps)                103.3 / 72.1    not measured    157.6 / 95.7
+Register clock slew, worst (ps)         98.9 at TT      51.3 at SS      56.1 at TT
+Register clock pins over 60 ps at TT    14              not measured    0
+axi_clk against clk at FF (ps)          -5.8            -4.4            -7.0
+======================================  ==============  ==============  ==============
+
+The slew bar is met. The routed leaf nets of the entry version gates came
+out slower than the tree stage estimated (86.7 ps at TT in the first
+sign-off run), and the ECO stage sized their drivers up or split them
+(run record "ECO: clocks and ports of the routed block"). The spread of
+``clk`` grew: the early port branch, the delay buffers of the ECO and the
+split leaf nets each move a group of registers away from the mean, and the
+tree was not balanced again after them.

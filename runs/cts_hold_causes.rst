@@ -53,7 +53,7 @@ buffers for each of the 1,024 data inputs.
 
 The run ``route_one_lane`` (one lane, commit ae36d2a) gave the figures
 below, at the clock-tree stage, after the repair on global-route parasitics
-and after the ECO stage.
+and after the ECO stage of run 2.
 
 .. code-block:: text
 
@@ -69,16 +69,19 @@ The table compares the hold buffers by cause.
 Cause                           route_third  One lane,   One lane,     One lane,
                                              clock tree  global route  final
 ==============================  ===========  ==========  ============  ==========
-Scan input between neighbours   7,387        940         1,015         1,116
-Input port to port register     3,518        1,414       1,428         1,908
-Register to register            1,493        2,775       3,527         3,867
+Scan input between neighbours   7,387        940         1,015         1,111
+Input port to port register     3,518        1,414       1,428         2,312
+Register to register            1,493        2,775       3,527         3,817
 Register to SRAM input          4            36          36            36
-Total                           12,402       5,165       6,006         6,927
-Share of instances              13.8%        7.4%        8.5%          9.7%
+Total                           12,402       5,165       6,006         7,276
+Share of instances              13.8%        7.4%        8.5%          10.1%
 ==============================  ===========  ==========  ============  ==========
 
-The final database's count, after the ECO stage, is kept in
-``reports/hold_buffers_route_one_lane.txt``.
+The final column is that of the database signed in run 2, after the ECO
+stage, and is kept in ``reports/hold_buffers_route_one_lane.txt``. Run 1,
+whose ECO made no clock edits, ended with 6,927. The two delay buffers of
+the ECO in front of the drain port's gate added about 400 buffers on the
+drain inputs.
 
 5. Open
 =======

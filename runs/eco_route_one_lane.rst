@@ -1,6 +1,6 @@
-=====================================
+=========================================
 ECO: clocks and ports of the routed block
-=====================================
+=========================================
 
 1. Run
 ======
@@ -58,5 +58,48 @@ changed cells are legalized and the changed nets routed again.
 4. Result
 =========
 
-See section 5 of this record for the figures of the ECO and of the second
-full sign-off run.
+The ECO stage of run 2 (commit aa50d35) printed:
+
+.. code-block:: text
+
+   eco: before  setup -9.6 ps  hold -7.1 ps  slew 23  capacitance 0
+   eco: u_drain_ingress.u_input_gate.u_icg, 2 delay buffers, earliest register 52.7 ps ahead of the mean at SS
+   eco: u_counter_cache.u_data_high0.u_macro/clk, BUFx4_ASAP7_75t_L, 59.7 ps ahead of the mean at SS
+   eco: u_drain_buffer.u_line_high.u_macro/clk, BUFx4_ASAP7_75t_L, BUFx3_ASAP7_75t_L, BUFx2_ASAP7_75t_L, 48.6 ps ahead of the mean at SS
+   eco: clock slew round 0, 23 nets over 50 ps, 15 drivers sized up, 8 nets split
+   eco: after   setup 16.8 ps  hold 10.0 ps  slew 0  capacitance 0
+
+The table compares the two full sign-off runs on the final database.
+
+===================================  ==============  ===============
+Check                                Run 1           Run 2
+===================================  ==============  ===============
+Port buffers                         3 ports         pass
+Port registers from the mean, SS     81.3 ps, 178    63.0 ps, 7 late
+Clock slew at TT                     86.7 ps, 30     56.1 ps, pass
+Setup, worst corner                  +12.9 ps        +12.9 ps
+Hold at FF                           +4.8 ps         -22.5 ps, 644
+Hold at TT / SS                      +16.7 / +16.7   -13.5 / -13.8
+SRAM clock lead at SS                53.0 to 91.1    8.4 to 87.2
+Hold buffers                         6,927           7,276
+Verdict                              FAIL (2)        FAIL (2)
+===================================  ==============  ===============
+
+5. What failed
+==============
+
+Run 2's hold repair met +10.0 ps on its own timing, in which the edited
+clock nets and the rerouted nets carried estimated wires. On the extracted
+layout the drain port's registers, now later, missed hold from their input
+ports at SS, and the weakened SRAM branches missed hold at the macro
+inputs at FF. The clock-slew step also undid the SRAM branch edits, since
+it counts the SRAM clock pins among the register pins and sized their
+buffers up again. At ``u_line_high``, whose buffer had reached BUFx2 and
+could not be sized up, it put a BUFx12 in front of the pin, which left the
+pin 8.4 ps ahead of the mean at SS.
+
+A second ECO pass on the extracted wires of the first was written and run.
+Its clock edits stopped with a Tcl error (``invalid command name "NULL"``)
+before its timing repair, and the pass was taken out again. The next change
+is to leave the SRAM pins out of the clock-slew step and to let the second
+pass repair timing only.

@@ -10,75 +10,81 @@ one flat block named `todi_itdb` with eight SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed two-lane block of run `route_third`, with the signal wires over
-the cells. The line macros sit at the south end of each column, the four counter-cache data
+The picture shows the routed block of run `route_one_lane`, with the signal wires over the
+cells. The line macros sit at the south end of each column, the four counter-cache data
 macros in the middle band with the two tag macros in the channel between them, and the hash
-lanes and node port in the north band.
+lane and node port in the north band.
 
 ## Status
 
-The block is not signed off. RTL frozen at d6742e2, which sets one hash lane.
-The first full pass (run `route_third`) was made with two lanes. It reached a
-routed database and GDS, and the whole sign-off run was made on it. The
-router left 4,607 markers at the node port and drain port edges, which also
-give the LVS shorts and the DRC failures. Hold at FF and TT, data slew and
-clock slew miss by small amounts. Each miss is listed with its figure in
-`signoff/pending`. The one-lane block has been synthesized and floorplanned,
-but not yet placed or routed, and the hand-off views on hand are those of
-`route_third`.
+The block is not signed off. The full sign-off run on the routed one-lane
+block (run `route_one_lane`, `make signoff`) ends in SIGNOFF FAIL on two
+checks, with 25 passing. Hold misses by 22.5 ps at FF, 13.5 ps at TT and
+13.8 ps at SS, and seven late port registers of the node request data sit
+0.5 ps past the 62.5 ps port-skew limit at SS. Of the own checks, the clock
+report fails on the clock lead of four SRAM pins, and the other four pass.
+Each miss stands in `signoff/pending` with its figure and cause. Routing,
+DRC, LVS, setup at every corner, clock slew, IR drop, power, equivalence,
+gate-level simulation and every function check pass. Release 1.0 has not
+been made.
+
+The first sign-off run on the same routed database, with an ECO stage that
+repaired timing only, passed hold at every corner but failed the port
+buffers of three scan outputs, 81.3 ps of port-register lead at SS and
+86.7 ps of clock slew at TT. The ECO stage then gained the clock edits that
+fixed those three, and its hold repair, judged on estimated wires for the
+edited clock nets, left the hold misses above (run record "ECO: clocks and
+ports of the routed block").
 
 The two-lane block synthesized to 78,950 cells and placed to 81,459
 instances (run `place_second`), far above the estimate of about 50,000
 placed instances. The sizing parameter therefore takes the setting nearest
 the estimate, one lane, and the throughput limits halve. The two-lane build
 stays in the parameter's range and keeps a short testbench run of its own
-(`tests/run_two_lane.sh`).
+(`make two-lane`). RTL frozen at d6742e2.
 
-The table compares the targets with the measured results. Each figure names
-the run or command that gave it, and flow runs are listed in `runs/README.rst`.
-Figures of `route_third` come from `make signoff` on the two-lane block, with
-parasitics extracted from the routed layout.
+The table compares the targets with the measured results of the full
+sign-off run on `route_one_lane` (`make signoff` at aa50d35, parasitics
+extracted from the routed layout), unless another run is named. Flow runs
+are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +11.7 ps (func), +5.32 ns (shift) | route_third |
-| Hold at FF | >= 0 | -21.3 ps, 351 endpoints (scan inputs), and -6.7 ps at TT | route_third |
-| AXI4-Lite clock | 2.5 ns, divided, synchronous | met (the +11.7 ps above is the worst over both clocks) | route_third |
-| Shared-line interval (runs of four, hits) | <= 16 cycles | 11.92 | `signoff run --only bench` at d6742e2, `+test=workload` |
-| Unshared-line interval (hits) | <= 48 cycles | 48.00 | `signoff run --only bench` at d6742e2, `+test=unshared` |
-| Hit latency without contention | <= 8 cycles | 8 | `signoff run --only bench` at d6742e2, `+test=workload` |
-| Withheld cells in the routed netlist | none | none | route_third, `make cell-audit` |
-| SLVT share of instances | <= 28% | 0.02% (21 of 89,853) | route_third, `make cell-audit` |
-| Outline and utilization | 1:2, 48% | 135.648 x 270.000 um core, 48.8% with taps | `make floorplan` at d6742e2 |
-| Die area | <= 39,500 um2 | 38,396 um2 | `make floorplan` at d6742e2 |
-| Pin edges | drain W, line and node E, keystream N, AXI and clocks S | as required | `make check-floorplan` |
-| Routing layers | signals M1 to M7, grid M8 and M9 | signals M2 to M7, grid on M1, M2 and M9 | `make check-floorplan` |
-| Static IR drop per rail | <= 3% | 1.68% on VDD and on VSS, at 57.3 mW (TT) | route_third |
-| Detailed-routing markers | none | 4,607, at the node and drain port edges | route_third |
-| Clock insertion and skew (clk) | | 479.4 ps mean and 103.3 ps spread at SS, 277.7 and 72.1 ps at FF | route_third, `make clock-report` |
-| clk to axi_clk match at FF | within 10 ps | -5.8 ps | route_third, `make clock-report` |
-| SRAM clock lead | about 60 ps at SS | 58.7 to 77.1 ps, two pins over 75 ps | route_third, `make clock-report` |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +12.9 ps (func), +5.44 ns (shift) | route_one_lane |
+| Hold at FF, TT and SS | >= 0 | -22.5 ps at FF (644 endpoints), -13.5 ps at TT, -13.8 ps at SS | route_one_lane (pending) |
+| AXI4-Lite clock | 2.5 ns, divided, synchronous | met (the setup figure above is the worst over both clocks) | route_one_lane |
+| Shared-line interval (runs of four, hits) | <= 16 cycles | 11.92 | route_one_lane, `+test=workload` |
+| Unshared-line interval (hits) | <= 48 cycles | 48.00 | route_one_lane, `+test=unshared` |
+| Hit latency without contention | <= 8 cycles | 8 | route_one_lane, `+test=workload` |
+| Withheld cells in the routed netlist | none | none | route_one_lane, `make cell-audit` |
+| SLVT share of instances | <= 28% | 0.17% | route_one_lane, `make cell-audit` |
+| Outline and utilization | 1:2 core, 48% | 135.648 x 270.000 um core, 48.8% with taps at the floorplan | route_one_lane |
+| Die area | <= 39,500 um2 | 38,396 um2 (139.968 x 274.320 um) | route_one_lane |
+| Pin edges | drain W, line and node E, keystream N, AXI and clocks S | as required | route_one_lane, `make final-floorplan` |
+| Routing layers | signals M1 to M7, grid M8 and M9 | signals M2 to M7, grid on M1, M2 and M9 | route_one_lane, `make final-floorplan` |
+| Detailed-routing markers, DRC, LVS | none | 0 markers, DRC and LVS pass | route_one_lane |
+| Static IR drop per rail | <= 3% | 1.68% on VDD and on VSS (11.8 mV), at 52.6 mW (TT, sustained workload) | route_one_lane |
+| Clock slew at register pins | <= 60 ps at TT | 56.1 ps | route_one_lane |
+| Port registers against the clock mean | within 62.5 ps | 63.0 ps at SS, 7 late registers (pending) | route_one_lane |
+| Clock insertion and skew (clk) | | 461.9 ps mean and 157.6 ps spread at SS, 275.0 and 95.7 ps at FF | route_one_lane, `make clock-report` |
+| clk to axi_clk match at FF | within 10 ps | -7.0 ps | route_one_lane, `make clock-report` |
+| SRAM clock lead | 60 +/- 15 ps at SS, 35 +/- 15 ps at FF | 8.4 to 87.2 ps at SS, four pins outside (pending) | route_one_lane, `make clock-report` |
+| Placed instances | about 50,000 (estimate) | 77,552 with taps, of which 7,276 hold buffers | route_one_lane |
 
-The function checks of the sign-off command passed in the full run on
-`route_third`. They cover all twelve bench runs, coverage (100% of lines,
-99.6% of branches), 26 of 30 mutants over all modules and 19 of 20 in
-control logic, the testbench on the synthesized and the routed netlist,
-equivalence of the two netlists, and the three throughput and latency goals
-at the two-lane limits.
-Of the own checks, the scan shift through all 16 chains of the routed
-netlist, the four-state reset check, the cell audit and the final floorplan
-check pass. The clock report fails on the lead of two SRAM clock pins
-(`runs/reports/own_checks_route_third.txt`). At d6742e2 the twelve bench
-runs and the four-state reset check pass with one lane. There the runs
-cover 100% of lines and 99.1% of branches, and catch 28 of 30 mutants over
-all modules and 19 of 20 in control logic (`make bench`). The test plan and
-the arguments for the surviving mutants are in section 19 of the
-specification.
+The function checks of the sign-off command pass in the same run. They
+cover the twelve bench runs, coverage (100% of lines, 99.1% of branches),
+28 of 30 mutants over all modules and 19 of 20 in control logic, the
+testbench on the synthesized and the routed netlist, and equivalence of the
+two netlists. The test plan and the arguments for the surviving mutants are
+in section 19 of the specification. The verdict lines are kept in
+`runs/reports/signoff_full.txt` and the own checks in
+`runs/reports/own_checks_route_one_lane.txt`.
 
 The supply grid has rails on M1 and M2 and straps on M9, without the M8
 straps of the plan. A strap joined to the rail under it put a via array
 along its whole length that blocked every vertical track (run record
-"Global route: via walls under the M8 straps"). M8 carries no signal.
+"Global route: via walls under the M8 straps"). M8 carries no signal, and
+the specification derives the grid as built (section 17.6).
 
 ## Use
 
