@@ -111,7 +111,8 @@ clock-report:
 # ----------------------------------------------------------------------------
 
 OWN_CHECKS      := scan_shift=scan-shift-check xcheck=xcheck cell_audit=cell-audit \
-                   final_floorplan=final-floorplan clock_report=clock-report
+                   final_floorplan=final-floorplan clock_report=clock-report \
+                   handoff=handoff-check
 OWN_REPORT      := $(REPORTS)/own_checks.txt
 SIGNOFF_OUT     := build/signoff/full
 # --record writes the run's figures to runs/signoff.csv
@@ -202,4 +203,8 @@ test-own-checks:
 	  REPORTS=$(OWN_TEST)/clock LOGS=$(OWN_TEST)/clock > $(OWN_TEST)/clock.log 2>&1
 	grep 'CLOCK FAIL: axi_clk mean lies' $(OWN_TEST)/clock.log
 	grep 'CLOCK FAIL: .* leads by' $(OWN_TEST)/clock.log
+	@mkdir -p $(OWN_TEST)/handoff
+	$(PYTHON) $(TEST_CASES)/handoff/drop_pin.py $(HANDOFF)/$(DESIGN).lef $(OWN_TEST)/handoff/drop_pin.lef
+	! $(MAKE) --no-print-directory handoff-check CHECK_LEF=$(OWN_TEST)/handoff/drop_pin.lef > $(OWN_TEST)/handoff/drop_pin.log 2>&1
+	grep 'HANDOFF FAIL' $(OWN_TEST)/handoff/drop_pin.log
 	@echo "test-own-checks: every bad input failed its check"

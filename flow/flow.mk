@@ -441,11 +441,12 @@ handoff: $(HANDOFF_VIEWS)
 # model leaves out the 5% derate of the flat timing on the clock and data
 # paths, so the two may differ by up to 40 ps.
 CHECK_PORT      := drain_data[0]
+CHECK_LEF       ?= $(HANDOFF)/$(DESIGN).lef
 
 .PHONY: handoff-check
 handoff-check: $(HANDOFF_VIEWS)
 	@mkdir -p $(HANDOFF)/check
-	@LEFS="$(LEFS)" BLOCK_LEF=$(HANDOFF)/$(DESIGN).lef BLOCK_LIB=$(HANDOFF)/$(DESIGN)_slow.lib \
+	@LEFS="$(LEFS)" BLOCK_LEF=$(CHECK_LEF) BLOCK_LIB=$(HANDOFF)/$(DESIGN)_slow.lib \
 	CHECK_PORT='$(CHECK_PORT)' WORK_DIR=$(HANDOFF)/check \
 	RESULT=$(HANDOFF)/check/model.txt \
 	$(OPENROAD) flow/handoff_check.tcl > $(LOGS)/handoff_check.log 2>&1 || (tail -20 $(LOGS)/handoff_check.log; exit 1)
@@ -456,12 +457,12 @@ handoff-check: $(HANDOFF_VIEWS)
 	@cat $(HANDOFF)/check/model.txt $(HANDOFF)/check/flat.txt | awk ' \
 	  { value[$$1] = $$2 } \
 	  END { if (!("model_slack_ps" in value) || !("flat_slack_ps" in value) || !("ports" in value) || !("lef_pins" in value)) \
-	          { print "handoff_check: FAIL, a figure is missing"; exit 1 } \
+	          { print "handoff_check: a figure is missing"; print "HANDOFF FAIL"; exit 1 } \
 	        difference = value["model_slack_ps"] - value["flat_slack_ps"]; if (difference < 0) difference = -difference; \
 	        printf "handoff_check: %d LEF pins for %d ports, model and flat slack differ by %.1f ps (limit 40)\n", \
 	          value["lef_pins"], value["ports"], difference; \
-	        if (difference > 40 || value["lef_pins"] != value["ports"]) { print "handoff_check: FAIL"; exit 1 } \
-	        print "handoff_check: PASS" }' > $(HANDOFF)/check/verdict.txt; status=$$?; \
+	        if (difference > 40 || value["lef_pins"] != value["ports"]) { print "HANDOFF FAIL"; exit 1 } \
+	        print "HANDOFF PASS" }' > $(HANDOFF)/check/verdict.txt; status=$$?; \
 	cat $(HANDOFF)/check/verdict.txt | tee -a $(REPORTS)/handoff_check.txt; exit $$status
 
 # ----------------------------------------------------------------------------

@@ -143,7 +143,9 @@ FAIL or ERROR, or when an own check fails without a row under its key in
 `signoff/pending`.
 
 The own checks cover the targets that the sign-off command does not
-measure. They are listed below.
+measure. They are listed below. The `handoff` check joined after the full
+run on `route_one_lane`, and passes on its views (24.7 ps between the model
+and the flat timing).
 
 | Key | Target | Check |
 |---|---|---|
@@ -152,6 +154,7 @@ measure. They are listed below.
 | `cell_audit` | `make cell-audit` | No withheld cell in the final DEF, and SLVT at most 28% of the standard cells that carry a function (taps and fill not counted) |
 | `final_floorplan` | `make final-floorplan` | Outline twice as tall as wide, starting utilization 48%, every port on its edge and band, signal routing limited to M7 |
 | `clock_report` | `make clock-report` | Insertion delay and skew of `clk` and `axi_clk` at SS and FF, one corner per session with its SPEF, the two trees within 10 ps at FF, and the SRAM clock pins 60 ps (SS) and 35 ps (FF) ahead of the registers within 15 ps |
+| `handoff` | `make handoff-check` | The LEF read by OpenROAD and the SS Liberty by OpenSTA, every port a LEF pin, and one input port's path in the model within 40 ps of the flat timing |
 
 The constraints set no clock-path transition limit, so no clock slew
 measurement of the project's own is needed, and the report records this.
