@@ -352,8 +352,36 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	@grep '^eco:' $(LOGS)/eco.log
 	@cat $(REPORTS)/eco_summary.txt
 
+# A second pass repeats the edits and the repair on the first pass's
+# extracted wires. The first pass judges its new clock buffers and rerouted
+# nets on estimates: on route_one_lane those missed hold by up to 22.5 ps at
+# FF and port skew by 0.5 ps at SS. The second pass's cells carry its own
+# name (eco2_*), and it edits only what the extracted wires still show.
+ECO2_SPEFS      := $(foreach corner,$(ECO_CORNERS),$(BUILD)/eco/6_eco_$(corner).spef)
+
+$(BUILD)/eco/6_eco_%.spef: $(BUILD)/6_eco.odb
+	@echo "extraction for the second ECO pass: $@"
+	@mkdir -p $(dir $@)
+	@INPUT=$< CORNER=$* CELL_LIBS="$(call corner_libs,$*)" MACRO_LIBS="$(MACRO_LIBS)" \
+	RCX_RULES=$(RCX_RULES) SPEF=$@ \
+	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco2_extract_$*.log 2>&1 || (tail -20 $(LOGS)/eco2_extract_$*.log; exit 1)
+
+$(STAMPS)/eco2.sha: $(BUILD)/6_eco.odb $(ECO2_SPEFS) FORCE
+	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/6_eco.odb $(ECO2_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_MACRO_LEAD_PS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
+
+$(BUILD)/6_eco2.odb: $(STAMPS)/eco2.sha
+	@echo "eco, second pass: $@"
+	@$(STAGE_ENV) CORNERS="$(ECO_CORNERS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
+	PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) MACRO_LEAD_PS=$(ECO_MACRO_LEAD_PS) \
+	INPUT=$(BUILD)/6_eco.odb RESULT=$@ STAGE=eco2 SPEF="$(ECO2_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
+	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
+	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) \
+	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOGS)/eco2.log 2>&1 || (tail -20 $(LOGS)/eco2.log; exit 1)
+	@grep '^eco:' $(LOGS)/eco2.log
+	@cat $(REPORTS)/eco2_summary.txt
+
 .PHONY: eco
-eco: $(BUILD)/6_eco.odb
+eco: $(BUILD)/6_eco2.odb
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
@@ -364,12 +392,12 @@ GDS_FILES       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT_TECH    := $(BUILD)/klayout.lyt
 
-$(STAMPS)/final.sha: $(BUILD)/6_eco.odb FORCE
-	@$(call stamp,$@,flow/final.tcl flow/place_image.py $(BUILD)/6_eco.odb,)
+$(STAMPS)/final.sha: $(BUILD)/6_eco2.odb FORCE
+	@$(call stamp,$@,flow/final.tcl flow/place_image.py $(BUILD)/6_eco2.odb,)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/final.sha
 	@echo "final: $(BUILD)/final.odb"
-	@INPUT=$(BUILD)/6_eco.odb RESULT=$(BUILD)/final.odb RESULT_DEF=$(BUILD)/final.def \
+	@INPUT=$(BUILD)/6_eco2.odb RESULT=$(BUILD)/final.odb RESULT_DEF=$(BUILD)/final.def \
 	RESULT_VERILOG=$(BUILD)/final.v \
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 	@INPUT=$(BUILD)/final.odb IMAGE=$(REPORTS)/layout.png WIRES=1 \
