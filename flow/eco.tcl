@@ -297,268 +297,275 @@ if {$violated && $::env(ECO_REPAIR)} {
     return [dict values $found]
   }
 
-  # 1. Clock slew. Clock nets whose register pins are slower than
-  # CLOCK_SLEW_PS at SS: the driver is sized up, or at its largest the loads
-  # are split in two halves, each behind a buffer at its centre. SRAM clock
-  # pins are left out: their branches are set by their lead below, and
-  # sign-off's clock slew counts register pins.
-  set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-  set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
-  for {set round 0} {$round < 3} {incr round} {
-    sta::worst_slack_cmd max
-    set slow_nets [dict create]
-    foreach pin [all_registers -clock_pins] {
-      set slew [get_property $pin slew_max]
-      if {$slew eq "" || $slew <= $::env(CLOCK_SLEW_PS)} {
-        continue
-      }
-      set iterm [sta::sta_to_db_pin $pin]
-      if {[string match *dbITerm $iterm] && [$iterm getNet] ne "NULL" && \
-            ![[[$iterm getInst] getMaster] isBlock]} {
-        dict set slow_nets [[$iterm getNet] getName] [$iterm getNet]
-      }
-    }
-    if {![dict size $slow_nets]} {
-      break
-    }
-    set resized 0
-    set split 0
-    foreach net [dict values $slow_nets] {
-      set driver [driver_of $net]
-      if {$driver eq ""} {
-        continue
-      }
-      set index [lsearch $sizes [[$driver getMaster] getName]]
-      if {$index >= 0 && $index + 1 < [llength $sizes]} {
-        $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
-        incr resized
-        continue
-      }
-      set loads {}
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set box [[$iterm getInst] getBBox]
-          lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-        }
-      }
-      set xs [lmap load $loads {lindex $load 1}]
-      set ys [lmap load $loads {lindex $load 2}]
-      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
-                      [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
-      set loads [lsort -integer -index $axis $loads]
-      set middle [expr {[llength $loads] / 2}]
-      foreach part [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
-        if {![llength $part]} {
+  # The last pass repairs timing only, on the clock trees that the passes
+  # before it left, so that no estimated clock wire is judged in its hold
+  # repair
+  if {$::env(ECO_CLOCK_EDITS)} {
+    # 1. Clock slew. Clock nets whose register pins are slower than
+    # CLOCK_SLEW_PS at SS: the driver is sized up, or at its largest the loads
+    # are split in two halves, each behind a buffer at its centre. SRAM clock
+    # pins are left out: their branches are set by their lead below, and
+    # sign-off's clock slew counts register pins.
+    set sizes {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+    set split_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+    for {set round 0} {$round < 3} {incr round} {
+      sta::worst_slack_cmd max
+      set slow_nets [dict create]
+      foreach pin [all_registers -clock_pins] {
+        set slew [get_property $pin slew_max]
+        if {$slew eq "" || $slew <= $::env(CLOCK_SLEW_PS)} {
           continue
         }
-        set name [new_name clock_split]
-        set buffer [odb::dbInst_create $block $split_master $name]
-        set output [odb::dbNet_create $block "${name}_net"]
-        $output setSigType CLOCK
-        foreach load $part {
-          [lindex $load 0] disconnect
-          [lindex $load 0] connect $output
-        }
-        [$buffer findITerm A] connect $net
-        [$buffer findITerm Y] connect $output
-        set x [expr {int([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part])}]
-        set y [expr {int([tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part])}]
-        $buffer setLocation $x $y
-        $buffer setPlacementStatus PLACED
-      }
-      incr split
-    }
-    puts "eco: clock slew round $round, [dict size $slow_nets] nets over $::env(CLOCK_SLEW_PS) ps, $resized drivers sized up, $split nets split"
-  }
-
-  # 2. Early port registers. The port clock gates' early branches, tuned at
-  # FF on placement parasitics, can leave port registers more than
-  # sign-off's 62.5 ps ahead of the register mean at SS. A delay buffer goes
-  # in front of such a gate until its earliest register is within
-  # PORT_SKEW_PS of the mean. This runs after the clock slew step, whose
-  # splits move both the registers and the mean.
-  set port_gates {}
-  foreach inst [$block getInsts] {
-    if {![string match port_clock_buffer_* [$inst getName]]} {
-      continue
-    }
-    set net [[$inst findITerm Y] getNet]
-    while {$net ne "NULL"} {
-      set next ""
-      foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} {
-          set next [$iterm getInst]
+        set iterm [sta::sta_to_db_pin $pin]
+        if {[string match *dbITerm $iterm] && [$iterm getNet] ne "NULL" && \
+              ![[[$iterm getInst] getMaster] isBlock]} {
+          dict set slow_nets [[$iterm getNet] getName] [$iterm getNet]
         }
       }
-      if {$next eq "" || [string match ICG* [[$next getMaster] getName]]} {
-        if {$next ne ""} {
-          lappend port_gates $next
-        }
+      if {![dict size $slow_nets]} {
         break
       }
-      set net [[$next findITerm Y] getNet]
+      set resized 0
+      set split 0
+      foreach net [dict values $slow_nets] {
+        set driver [driver_of $net]
+        if {$driver eq ""} {
+          continue
+        }
+        set index [lsearch $sizes [[$driver getMaster] getName]]
+        if {$index >= 0 && $index + 1 < [llength $sizes]} {
+          $driver swapMaster [[ord::get_db] findMaster [lindex $sizes [expr {$index + 1}]]]
+          incr resized
+          continue
+        }
+        set loads {}
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            set box [[$iterm getInst] getBBox]
+            lappend loads [list $iterm [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+          }
+        }
+        set xs [lmap load $loads {lindex $load 1}]
+        set ys [lmap load $loads {lindex $load 2}]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= \
+                        [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+        set loads [lsort -integer -index $axis $loads]
+        set middle [expr {[llength $loads] / 2}]
+        foreach part [list [lrange $loads 0 [expr {$middle - 1}]] [lrange $loads $middle end]] {
+          if {![llength $part]} {
+            continue
+          }
+          set name [new_name clock_split]
+          set buffer [odb::dbInst_create $block $split_master $name]
+          set output [odb::dbNet_create $block "${name}_net"]
+          $output setSigType CLOCK
+          foreach load $part {
+            [lindex $load 0] disconnect
+            [lindex $load 0] connect $output
+          }
+          [$buffer findITerm A] connect $net
+          [$buffer findITerm Y] connect $output
+          set x [expr {int([tcl::mathop::+ {*}[lmap load $part {lindex $load 1}]] / [llength $part])}]
+          set y [expr {int([tcl::mathop::+ {*}[lmap load $part {lindex $load 2}]] / [llength $part])}]
+          $buffer setLocation $x $y
+          $buffer setPlacementStatus PLACED
+        }
+        incr split
+      }
+      puts "eco: clock slew round $round, [dict size $slow_nets] nets over $::env(CLOCK_SLEW_PS) ps, $resized drivers sized up, $split nets split"
     }
-  }
 
-  set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-  foreach gate $port_gates {
-    set registers [gated_registers $gate]
-    sta::worst_slack_cmd max
-    set lead [expr {[mean_clock_arrival clk slow] - [earliest $registers slow]}]
-    set stages 0
-    while {$lead > $::env(PORT_SKEW_PS) && $stages < 6} {
-      insert_stage [$gate findITerm CLK] $delay_master port_delay
-      incr stages
+    # 2. Early port registers. The port clock gates' early branches, tuned at
+    # FF on placement parasitics, can leave port registers more than
+    # sign-off's 62.5 ps ahead of the register mean at SS. A delay buffer goes
+    # in front of such a gate until its earliest register is within
+    # PORT_SKEW_PS of the mean. This runs after the clock slew step, whose
+    # splits move both the registers and the mean.
+    set port_gates {}
+    foreach inst [$block getInsts] {
+      if {![string match port_clock_buffer_* [$inst getName]]} {
+        continue
+      }
+      set net [[$inst findITerm Y] getNet]
+      while {$net ne "NULL"} {
+        set next ""
+        foreach iterm [$net getITerms] {
+          if {[$iterm isInputSignal]} {
+            set next [$iterm getInst]
+          }
+        }
+        if {$next eq "" || [string match ICG* [[$next getMaster] getName]]} {
+          if {$next ne ""} {
+            lappend port_gates $next
+          }
+          break
+        }
+        set net [[$next findITerm Y] getNet]
+      }
+    }
+
+    set delay_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+    foreach gate $port_gates {
+      set registers [gated_registers $gate]
       sta::worst_slack_cmd max
       set lead [expr {[mean_clock_arrival clk slow] - [earliest $registers slow]}]
+      set stages 0
+      while {$lead > $::env(PORT_SKEW_PS) && $stages < 6} {
+        insert_stage [$gate findITerm CLK] $delay_master port_delay
+        incr stages
+        sta::worst_slack_cmd max
+        set lead [expr {[mean_clock_arrival clk slow] - [earliest $registers slow]}]
+      }
+      puts [format "eco: %s, %d delay buffers, earliest register %.1f ps ahead of the mean at SS" \
+        [$gate getName] $stages $lead]
     }
-    puts [format "eco: %s, %d delay buffers, earliest register %.1f ps ahead of the mean at SS" \
-      [$gate getName] $stages $lead]
-  }
 
-  # 3. Late port registers. The registers behind a clock gate sit within a
-  # few ps of each other, so where a gate's port registers end up later than
-  # PORT_SKEW_PS after the mean, at SS or at FF, the gate is moved up the
-  # tree as a whole: the buffer chain that feeds its clock pin is joined to
-  # the input of the tree buffer above it. The move is kept only if every
-  # port register of the gate then lies within PORT_SKEW_PS of the mean.
-  # Sizing up leaf buffers was tried first and moved nothing, since each
-  # larger leaf slows the branch above it.
-  proc skew_window {registers} {
-    sta::worst_slack_cmd max
-    set early 0
-    set late 0
-    foreach corner {slow fast} {
-      set mean [mean_clock_arrival clk $corner]
-      foreach inst $registers {
-        set arrival [pin_arrival "[$inst getName]/CLK" $corner]
-        if {$arrival ne ""} {
-          set early [expr {max($early, $mean - $arrival)}]
-          set late [expr {max($late, $arrival - $mean)}]
+    # 3. Late port registers. The registers behind a clock gate sit within a
+    # few ps of each other, so where a gate's port registers end up later than
+    # PORT_SKEW_PS after the mean, at SS or at FF, the gate is moved up the
+    # tree as a whole: the buffer chain that feeds its clock pin is joined to
+    # the input of the tree buffer above it. The move is kept only if every
+    # port register of the gate then lies within PORT_SKEW_PS of the mean.
+    # Sizing up leaf buffers was tried first and moved nothing, since each
+    # larger leaf slows the branch above it.
+    proc skew_window {registers} {
+      sta::worst_slack_cmd max
+      set early 0
+      set late 0
+      foreach corner {slow fast} {
+        set mean [mean_clock_arrival clk $corner]
+        foreach inst $registers {
+          set arrival [pin_arrival "[$inst getName]/CLK" $corner]
+          if {$arrival ne ""} {
+            set early [expr {max($early, $mean - $arrival)}]
+            set late [expr {max($late, $arrival - $mean)}]
+          }
         }
       }
+      return [list $early $late]
     }
-    return [list $early $late]
-  }
 
-  set port_set [dict create]
-  foreach inst [port_registers] {
-    dict set port_set [$inst getName] 1
-  }
-  foreach gate [$block getInsts] {
-    if {![string match ICG* [[$gate getMaster] getName]]} {
-      continue
+    set port_set [dict create]
+    foreach inst [port_registers] {
+      dict set port_set [$inst getName] 1
     }
-    set registers {}
-    foreach inst [gated_registers $gate] {
-      if {[dict exists $port_set [$inst getName]]} {
-        lappend registers $inst
+    foreach gate [$block getInsts] {
+      if {![string match ICG* [[$gate getMaster] getName]]} {
+        continue
       }
-    }
-    if {![llength $registers]} {
-      continue
-    }
-    lassign [skew_window $registers] early late
-    if {$late <= $::env(PORT_SKEW_PS)} {
-      continue
-    }
-    # The chain of single-load buffers above the gate, and the tree buffer
-    # that drives it
-    set pin [$gate findITerm CLK]
-    set driver [driver_of [$pin getNet]]
-    while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && \
-             [llength [lsearch -all -inline -not [lmap iterm [[[$driver findITerm Y] getNet] getITerms] {$iterm isInputSignal}] 0]] == 1} {
-      set pin [$driver findITerm A]
+      set registers {}
+      foreach inst [gated_registers $gate] {
+        if {[dict exists $port_set [$inst getName]]} {
+          lappend registers $inst
+        }
+      }
+      if {![llength $registers]} {
+        continue
+      }
+      lassign [skew_window $registers] early late
+      if {$late <= $::env(PORT_SKEW_PS)} {
+        continue
+      }
+      # The chain of single-load buffers above the gate, and the tree buffer
+      # that drives it
+      set pin [$gate findITerm CLK]
       set driver [driver_of [$pin getNet]]
-    }
-    set moved "unchanged"
-    if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
-      set from [$pin getNet]
-      $pin disconnect
-      $pin connect [[$driver findITerm A] getNet]
-      lassign [skew_window $registers] new_early new_late
-      if {$new_late <= $::env(PORT_SKEW_PS) && $new_early <= $::env(PORT_SKEW_PS)} {
-        set moved "moved above [$driver getName]"
-        set early $new_early
-        set late $new_late
-      } else {
+      while {$driver ne "" && [string match BUF* [[$driver getMaster] getName]] && \
+               [llength [lsearch -all -inline -not [lmap iterm [[[$driver findITerm Y] getNet] getITerms] {$iterm isInputSignal}] 0]] == 1} {
+        set pin [$driver findITerm A]
+        set driver [driver_of [$pin getNet]]
+      }
+      set moved "unchanged"
+      if {$driver ne "" && [string match BUF* [[$driver getMaster] getName]]} {
+        set from [$pin getNet]
         $pin disconnect
-        $pin connect $from
-        set moved [format "not moved (above %s: %.1f ps early, %.1f ps late)" [$driver getName] $new_early $new_late]
-      }
-    }
-    puts [format "eco: %s, %d port registers, %s, %.1f ps early and %.1f ps late at most" \
-      [$gate getName] [llength $registers] $moved $early $late]
-  }
-
-  # 4. SRAM clock leads. The SRAM branches were set 60 ps ahead of the
-  # register mean at SS on placement parasitics, and the routed register
-  # tree came out slower. The buffer of a branch that leads by more than
-  # MACRO_LEAD_PS plus 8 ps is made weaker, one drive at a time, and then a
-  # small buffer goes in front of the pin. A step that would bring the lead
-  # under MACRO_LEAD_PS less 12 ps is undone. A branch that leads by less
-  # than MACRO_LEAD_PS less 12 ps gets a stronger buffer, or loses the small
-  # buffer that an earlier pass put in front of its pin.
-  set macro_target $::env(MACRO_LEAD_PS)
-  set weaker {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-              BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-  set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
-
-  proc macro_lead {pin} {
-    sta::worst_slack_cmd max
-    expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}
-  }
-
-  foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-      continue
-    }
-    set clock_pin [$inst findITerm clk]
-    set pin "[$inst getName]/clk"
-    set lead [macro_lead $pin]
-    set steps {}
-    while {$lead > $macro_target + 8 && [llength $steps] < 5} {
-      set driver [driver_of [$clock_pin getNet]]
-      set index [lsearch $weaker [[$driver getMaster] getName]]
-      if {$index >= 0 && $index + 1 < [llength $weaker]} {
-        set old_master [$driver getMaster]
-        $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index + 1}]]]
-        set new_lead [macro_lead $pin]
-        if {$new_lead < $macro_target - 12} {
-          $driver swapMaster $old_master
-          break
+        $pin connect [[$driver findITerm A] getNet]
+        lassign [skew_window $registers] new_early new_late
+        if {$new_late <= $::env(PORT_SKEW_PS) && $new_early <= $::env(PORT_SKEW_PS)} {
+          set moved "moved above [$driver getName]"
+          set early $new_early
+          set late $new_late
+        } else {
+          $pin disconnect
+          $pin connect $from
+          set moved [format "not moved (above %s: %.1f ps early, %.1f ps late)" [$driver getName] $new_early $new_late]
         }
-        lappend steps "[[$driver getMaster] getName]"
-      } else {
-        set stage [insert_stage $clock_pin $stage_master macro_delay]
-        set new_lead [macro_lead $pin]
-        if {$new_lead < $macro_target - 12} {
-          remove_stage $clock_pin $stage
-          break
-        }
-        lappend steps "stage"
       }
-      set lead $new_lead
+      puts [format "eco: %s, %d port registers, %s, %.1f ps early and %.1f ps late at most" \
+        [$gate getName] [llength $registers] $moved $early $late]
     }
-    while {$lead < $macro_target - 12 && [llength $steps] < 5} {
-      set driver [driver_of [$clock_pin getNet]]
-      set index [lsearch $weaker [[$driver getMaster] getName]]
-      if {[string match *_macro_delay_* [$driver getName]]} {
-        remove_stage $clock_pin $driver
-        lappend steps "stage removed"
-      } elseif {$index > 0} {
-        $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index - 1}]]]
-        lappend steps "[[$driver getMaster] getName]"
-      } else {
-        break
+
+    # 4. SRAM clock leads. The SRAM branches were set 60 ps ahead of the
+    # register mean at SS on placement parasitics, and the routed register
+    # tree came out slower. The buffer of a branch that leads by more than
+    # MACRO_LEAD_PS plus 8 ps is made weaker, one drive at a time, and then a
+    # small buffer goes in front of the pin. A step that would bring the lead
+    # under MACRO_LEAD_PS less 12 ps is undone. A branch that leads by less
+    # than MACRO_LEAD_PS less 12 ps gets a stronger buffer, or loses the small
+    # buffer that an earlier pass put in front of its pin.
+    set macro_target $::env(MACRO_LEAD_PS)
+    set weaker {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+                BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+    set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+
+    proc macro_lead {pin} {
+      sta::worst_slack_cmd max
+      expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}
+    }
+
+    foreach inst [$block getInsts] {
+      if {![[$inst getMaster] isBlock]} {
+        continue
       }
+      set clock_pin [$inst findITerm clk]
+      set pin "[$inst getName]/clk"
       set lead [macro_lead $pin]
-      if {$lead > $macro_target + 8} {
-        break
+      set steps {}
+      while {$lead > $macro_target + 8 && [llength $steps] < 5} {
+        set driver [driver_of [$clock_pin getNet]]
+        set index [lsearch $weaker [[$driver getMaster] getName]]
+        if {$index >= 0 && $index + 1 < [llength $weaker]} {
+          set old_master [$driver getMaster]
+          $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index + 1}]]]
+          set new_lead [macro_lead $pin]
+          if {$new_lead < $macro_target - 12} {
+            $driver swapMaster $old_master
+            break
+          }
+          lappend steps "[[$driver getMaster] getName]"
+        } else {
+          set stage [insert_stage $clock_pin $stage_master macro_delay]
+          set new_lead [macro_lead $pin]
+          if {$new_lead < $macro_target - 12} {
+            remove_stage $clock_pin $stage
+            break
+          }
+          lappend steps "stage"
+        }
+        set lead $new_lead
       }
+      while {$lead < $macro_target - 12 && [llength $steps] < 5} {
+        set driver [driver_of [$clock_pin getNet]]
+        set index [lsearch $weaker [[$driver getMaster] getName]]
+        if {[string match *_macro_delay_* [$driver getName]]} {
+          remove_stage $clock_pin $driver
+          lappend steps "stage removed"
+        } elseif {$index > 0} {
+          $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index - 1}]]]
+          lappend steps "[[$driver getMaster] getName]"
+        } else {
+          break
+        }
+        set lead [macro_lead $pin]
+        if {$lead > $macro_target + 8} {
+          break
+        }
+      }
+      puts [format "eco: %s, %s, %.1f ps ahead of the mean at SS" $pin \
+        [expr {[llength $steps] ? [join $steps ", "] : "unchanged"}] $lead]
     }
-    puts [format "eco: %s, %s, %.1f ps ahead of the mean at SS" $pin \
-      [expr {[llength $steps] ? [join $steps ", "] : "unchanged"}] $lead]
+  } else {
+    puts "eco: no clock edits in this pass"
   }
 
   global_connect

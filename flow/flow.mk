@@ -327,61 +327,52 @@ route: $(BUILD)/5_3_fill.odb
 # ----------------------------------------------------------------------------
 
 RCX_RULES       := $(PLATFORM_DIR)/rcx_patterns.rules
-ECO_SPEFS       := $(foreach corner,$(ECO_CORNERS),$(BUILD)/eco/5_3_fill_$(corner).spef)
 
 corner_libs = $(if $(filter slow,$(1)),$(SLOW_LIBS),$(if $(filter typical,$(1)),$(TYPICAL_LIBS),$(FAST_LIBS)))
 
-$(BUILD)/eco/5_3_fill_%.spef: $(BUILD)/5_3_fill.odb
-	@echo "extraction for the ECO: $@"
-	@mkdir -p $(dir $@)
-	@INPUT=$< CORNER=$* CELL_LIBS="$(call corner_libs,$*)" MACRO_LIBS="$(MACRO_LIBS)" \
-	RCX_RULES=$(RCX_RULES) SPEF=$@ \
-	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract_$*.log 2>&1 || (tail -20 $(LOGS)/eco_extract_$*.log; exit 1)
+# One ECO pass: $(1) its name, which also names its cells, log and report,
+# $(2) the routed database that it starts from, $(3) its result, and $(4)
+# 1 where it edits the clock trees and ports before its repair. Each pass
+# reads the extracted wires of its starting database at every corner.
+define eco_pass
+$(1)_SPEFS := $$(foreach corner,$$(ECO_CORNERS),$$(BUILD)/eco/$$(basename $$(notdir $(2)))_$$(corner).spef)
 
-$(STAMPS)/eco.sha: $(BUILD)/5_3_fill.odb $(ECO_SPEFS) FORCE
-	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_MACRO_LEAD_PS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
+$$(BUILD)/eco/$$(basename $$(notdir $(2)))_%.spef: $(2)
+	@echo "extraction for the $(1) pass: $$@"
+	@mkdir -p $$(dir $$@)
+	@INPUT=$$< CORNER=$$* CELL_LIBS="$$(call corner_libs,$$*)" MACRO_LIBS="$$(MACRO_LIBS)" \
+	RCX_RULES=$$(RCX_RULES) SPEF=$$@ \
+	$$(OPENROAD) flow/extract.tcl > $$(LOGS)/$(1)_extract_$$*.log 2>&1 || (tail -20 $$(LOGS)/$(1)_extract_$$*.log; exit 1)
 
-$(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
-	@echo "eco: $@"
-	@$(STAGE_ENV) CORNERS="$(ECO_CORNERS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
-	PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) MACRO_LEAD_PS=$(ECO_MACRO_LEAD_PS) \
-	INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ STAGE=eco SPEF="$(ECO_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
-	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) \
-	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
-	@grep '^eco:' $(LOGS)/eco.log
-	@cat $(REPORTS)/eco_summary.txt
+$$(STAMPS)/$(1).sha: $(2) $$($(1)_SPEFS) FORCE
+	@$$(call stamp,$$@,flow/eco.tcl $$(STAGE_INPUTS) $(2) $$($(1)_SPEFS),$$(REPAIR_SETTINGS) $$(ECO_REPAIR) $$(ECO_CORNERS) $$(ECO_PORT_SKEW_PS) $$(ECO_CLOCK_SLEW_PS) $$(ECO_MACRO_LEAD_PS) $$(FILL_CELLS) threads=$$(ROUTE_THREADS) iterations=$$(ROUTE_END_ITERATION))
 
-# A second pass repeats the edits and the repair on the first pass's
-# extracted wires. The first pass judges its new clock buffers and rerouted
-# nets on estimates: on route_one_lane those missed hold by up to 22.5 ps at
-# FF and port skew by 0.5 ps at SS. The second pass's cells carry its own
-# name (eco2_*), and it edits only what the extracted wires still show.
-ECO2_SPEFS      := $(foreach corner,$(ECO_CORNERS),$(BUILD)/eco/6_eco_$(corner).spef)
+$(3): $$(STAMPS)/$(1).sha
+	@echo "$(1): $$@"
+	@$$(STAGE_ENV) CORNERS="$$(ECO_CORNERS)" TYPICAL_LIBS="$$(TYPICAL_LIBS)" \
+	PORT_SKEW_PS=$$(ECO_PORT_SKEW_PS) CLOCK_SLEW_PS=$$(ECO_CLOCK_SLEW_PS) MACRO_LEAD_PS=$$(ECO_MACRO_LEAD_PS) \
+	INPUT=$(2) RESULT=$$@ STAGE=$(1) SPEF="$$($(1)_SPEFS)" ECO_REPAIR=$$(ECO_REPAIR) ECO_CLOCK_EDITS=$(4) \
+	SETUP_MARGIN_PS=$$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$$(HOLD_MARGIN_PS) \
+	FILL_CELLS="$$(FILL_CELLS)" END_ITERATION=$$(ROUTE_END_ITERATION) \
+	openroad -no_init -exit -threads $$(ROUTE_THREADS) flow/eco.tcl > $$(LOGS)/$(1).log 2>&1 || (tail -20 $$(LOGS)/$(1).log; exit 1)
+	@grep '^eco:' $$(LOGS)/$(1).log
+	@cat $$(REPORTS)/$(1)_summary.txt
+endef
 
-$(BUILD)/eco/6_eco_%.spef: $(BUILD)/6_eco.odb
-	@echo "extraction for the second ECO pass: $@"
-	@mkdir -p $(dir $@)
-	@INPUT=$< CORNER=$* CELL_LIBS="$(call corner_libs,$*)" MACRO_LIBS="$(MACRO_LIBS)" \
-	RCX_RULES=$(RCX_RULES) SPEF=$@ \
-	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco2_extract_$*.log 2>&1 || (tail -20 $(LOGS)/eco2_extract_$*.log; exit 1)
-
-$(STAMPS)/eco2.sha: $(BUILD)/6_eco.odb $(ECO2_SPEFS) FORCE
-	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/6_eco.odb $(ECO2_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(ECO_PORT_SKEW_PS) $(ECO_CLOCK_SLEW_PS) $(ECO_MACRO_LEAD_PS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
-
-$(BUILD)/6_eco2.odb: $(STAMPS)/eco2.sha
-	@echo "eco, second pass: $@"
-	@$(STAGE_ENV) CORNERS="$(ECO_CORNERS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
-	PORT_SKEW_PS=$(ECO_PORT_SKEW_PS) CLOCK_SLEW_PS=$(ECO_CLOCK_SLEW_PS) MACRO_LEAD_PS=$(ECO_MACRO_LEAD_PS) \
-	INPUT=$(BUILD)/6_eco.odb RESULT=$@ STAGE=eco2 SPEF="$(ECO2_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
-	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) \
-	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOGS)/eco2.log 2>&1 || (tail -20 $(LOGS)/eco2.log; exit 1)
-	@grep '^eco:' $(LOGS)/eco2.log
-	@cat $(REPORTS)/eco2_summary.txt
+# The first pass edits the clocks and ports and repairs timing. The second
+# repeats the edits and the repair on the first pass's extracted wires: the
+# first judges its new clock buffers and rerouted nets on estimates, and on
+# route_one_lane those missed hold by up to 22.5 ps at FF and port skew by
+# 0.5 ps at SS. Its own moves of clock gates then loaded tree nets whose
+# wires it also estimated, and hold missed by 3.9 ps at FF, so the third
+# pass repairs timing only, on the extracted wires of the clock trees as
+# they stand.
+$(eval $(call eco_pass,eco,$(BUILD)/5_3_fill.odb,$(BUILD)/6_eco.odb,1))
+$(eval $(call eco_pass,eco2,$(BUILD)/6_eco.odb,$(BUILD)/6_eco2.odb,1))
+$(eval $(call eco_pass,eco3,$(BUILD)/6_eco2.odb,$(BUILD)/6_eco3.odb,0))
 
 .PHONY: eco
-eco: $(BUILD)/6_eco2.odb
+eco: $(BUILD)/6_eco3.odb
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
@@ -392,12 +383,12 @@ GDS_FILES       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT_TECH    := $(BUILD)/klayout.lyt
 
-$(STAMPS)/final.sha: $(BUILD)/6_eco2.odb FORCE
-	@$(call stamp,$@,flow/final.tcl flow/place_image.py $(BUILD)/6_eco2.odb,)
+$(STAMPS)/final.sha: $(BUILD)/6_eco3.odb FORCE
+	@$(call stamp,$@,flow/final.tcl flow/place_image.py $(BUILD)/6_eco3.odb,)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/final.sha
 	@echo "final: $(BUILD)/final.odb"
-	@INPUT=$(BUILD)/6_eco2.odb RESULT=$(BUILD)/final.odb RESULT_DEF=$(BUILD)/final.def \
+	@INPUT=$(BUILD)/6_eco3.odb RESULT=$(BUILD)/final.odb RESULT_DEF=$(BUILD)/final.def \
 	RESULT_VERILOG=$(BUILD)/final.v \
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 	@INPUT=$(BUILD)/final.odb IMAGE=$(REPORTS)/layout.png WIRES=1 \
