@@ -494,78 +494,124 @@ if {$violated && $::env(ECO_REPAIR)} {
       puts [format "eco: %s, %d port registers, %s, %.1f ps early and %.1f ps late at most" \
         [$gate getName] [llength $registers] $moved $early $late]
     }
+  } else {
+    puts "eco: no clock edits in this pass but the SRAM branches"
+  }
 
-    # 4. SRAM clock leads. The SRAM branches were set 60 ps ahead of the
-    # register mean at SS on placement parasitics, and the routed register
-    # tree came out slower. The buffer of a branch that leads by more than
-    # MACRO_LEAD_PS plus 8 ps is made weaker, one drive at a time, and then a
-    # small buffer goes in front of the pin. A step that would bring the lead
-    # under MACRO_LEAD_PS less 12 ps is undone. A branch that leads by less
-    # than MACRO_LEAD_PS less 12 ps gets a stronger buffer, or loses the small
-    # buffer that an earlier pass put in front of its pin.
-    set macro_target $::env(MACRO_LEAD_PS)
-    set weaker {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
-                BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
-    set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  # 4. SRAM clock leads. The SRAM branches were set 60 ps ahead of the
+  # register mean at SS on placement parasitics, and the routed register
+  # tree came out slower. The buffer of a branch that leads by more than
+  # MACRO_LEAD_PS plus 8 ps is made weaker, one drive at a time, and then a
+  # small buffer goes in front of the pin. A step that would bring the lead
+  # under MACRO_LEAD_PS less 12 ps is undone. A branch that leads by less
+  # than MACRO_LEAD_PS less 12 ps loses the small buffer that an earlier pass
+  # put in front of its pin, or gets a stronger buffer, and at the largest
+  # drive a stronger buffer above it. This step runs in every pass: a branch
+  # drives one SRAM clock pin and no register, so its edits are judged on
+  # the extracted wires of the rest of the tree.
+  set macro_target $::env(MACRO_LEAD_PS)
+  set weaker {BUFx16f_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx4_ASAP7_75t_L
+              BUFx3_ASAP7_75t_L BUFx2_ASAP7_75t_L}
+  set stage_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
 
-    proc macro_lead {pin} {
-      sta::worst_slack_cmd max
-      expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}
+  # The next drive of a buffer, in its own threshold voltage
+  proc stronger_buffer {master} {
+    set drives {2 3 4 4f 5 6f 8 10 12 12f 16f 24}
+    if {![regexp {^BUFx([0-9]+f?)_(ASAP7_75t_[A-Z]+)$} $master -> drive flavour]} {
+      return ""
     }
+    set index [lsearch $drives $drive]
+    if {$index < 0 || $index + 1 >= [llength $drives]} {
+      return ""
+    }
+    return "BUFx[lindex $drives [expr {$index + 1}]]_$flavour"
+  }
 
-    foreach inst [$block getInsts] {
-      if {![[$inst getMaster] isBlock]} {
+  # A buffer whose loads are buffers that each drive one SRAM clock pin
+  proc feeds_srams_only {buffer} {
+    foreach iterm [[[$buffer findITerm Y] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
         continue
       }
-      set clock_pin [$inst findITerm clk]
-      set pin "[$inst getName]/clk"
-      set lead [macro_lead $pin]
-      set steps {}
-      while {$lead > $macro_target + 8 && [llength $steps] < 5} {
-        set driver [driver_of [$clock_pin getNet]]
-        set index [lsearch $weaker [[$driver getMaster] getName]]
-        if {$index >= 0 && $index + 1 < [llength $weaker]} {
-          set old_master [$driver getMaster]
-          $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index + 1}]]]
-          set new_lead [macro_lead $pin]
-          if {$new_lead < $macro_target - 12} {
-            $driver swapMaster $old_master
-            break
-          }
-          lappend steps "[[$driver getMaster] getName]"
-        } else {
-          set stage [insert_stage $clock_pin $stage_master macro_delay]
-          set new_lead [macro_lead $pin]
-          if {$new_lead < $macro_target - 12} {
-            remove_stage $clock_pin $stage
-            break
-          }
-          lappend steps "stage"
-        }
-        set lead $new_lead
+      set load [$iterm getInst]
+      if {![string match BUF* [[$load getMaster] getName]]} {
+        return 0
       }
-      while {$lead < $macro_target - 12 && [llength $steps] < 5} {
-        set driver [driver_of [$clock_pin getNet]]
-        set index [lsearch $weaker [[$driver getMaster] getName]]
-        if {[string match *_macro_delay_* [$driver getName]]} {
-          remove_stage $clock_pin $driver
-          lappend steps "stage removed"
-        } elseif {$index > 0} {
-          $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index - 1}]]]
-          lappend steps "[[$driver getMaster] getName]"
-        } else {
-          break
-        }
-        set lead [macro_lead $pin]
-        if {$lead > $macro_target + 8} {
-          break
+      foreach pin [[[$load findITerm Y] getNet] getITerms] {
+        if {[$pin isInputSignal] && ![[[$pin getInst] getMaster] isBlock]} {
+          return 0
         }
       }
-      puts [format "eco: %s, %s, %.1f ps ahead of the mean at SS" $pin \
-        [expr {[llength $steps] ? [join $steps ", "] : "unchanged"}] $lead]
     }
-  } else {
-    puts "eco: no clock edits in this pass"
+    return 1
+  }
+
+  proc macro_lead {pin} {
+    sta::worst_slack_cmd max
+    expr {[mean_clock_arrival clk slow] - [pin_arrival $pin slow]}
+  }
+
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set clock_pin [$inst findITerm clk]
+    set pin "[$inst getName]/clk"
+    set lead [macro_lead $pin]
+    set steps {}
+    while {$lead > $macro_target + 8 && [llength $steps] < 5} {
+      set driver [driver_of [$clock_pin getNet]]
+      set index [lsearch $weaker [[$driver getMaster] getName]]
+      if {$index >= 0 && $index + 1 < [llength $weaker]} {
+        set old_master [$driver getMaster]
+        $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index + 1}]]]
+        set new_lead [macro_lead $pin]
+        if {$new_lead < $macro_target - 12} {
+          $driver swapMaster $old_master
+          break
+        }
+        lappend steps "[[$driver getMaster] getName]"
+      } else {
+        set stage [insert_stage $clock_pin $stage_master macro_delay]
+        set new_lead [macro_lead $pin]
+        if {$new_lead < $macro_target - 12} {
+          remove_stage $clock_pin $stage
+          break
+        }
+        lappend steps "stage"
+      }
+      set lead $new_lead
+    }
+    while {$lead < $macro_target - 12 && [llength $steps] < 5} {
+      set driver [driver_of [$clock_pin getNet]]
+      set index [lsearch $weaker [[$driver getMaster] getName]]
+      if {[string match *_macro_delay_* [$driver getName]]} {
+        remove_stage $clock_pin $driver
+        lappend steps "stage removed"
+      } elseif {$index > 0} {
+        $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index - 1}]]]
+        lappend steps "[[$driver getMaster] getName]"
+      } else {
+        # At the largest drive, the buffer above is made stronger where it
+        # drives SRAM branches alone
+        set parent [driver_of [[$driver findITerm A] getNet]]
+        if {$parent eq "" || ![feeds_srams_only $parent]} {
+          break
+        }
+        set stronger [stronger_buffer [[$parent getMaster] getName]]
+        if {$stronger eq ""} {
+          break
+        }
+        $parent swapMaster [[ord::get_db] findMaster $stronger]
+        lappend steps "[$parent getName] $stronger"
+      }
+      set lead [macro_lead $pin]
+      if {$lead > $macro_target + 8} {
+        break
+      }
+    }
+    puts [format "eco: %s, %s, %.1f ps ahead of the mean at SS" $pin \
+      [expr {[llength $steps] ? [join $steps ", "] : "unchanged"}] $lead]
   }
 
   global_connect

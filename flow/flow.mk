@@ -364,8 +364,9 @@ endef
 # first judges its new clock buffers and rerouted nets on estimates, and on
 # route_one_lane those missed hold by up to 22.5 ps at FF and port skew by
 # 0.5 ps at SS. Its own moves of clock gates then loaded tree nets whose
-# wires it also estimated, and hold missed by 3.9 ps at FF, so the third
-# pass repairs timing only, on the extracted wires of the clock trees as
+# wires it also estimated: hold missed by 3.9 ps at FF, and three SRAM
+# pins led by 37 to 39 ps at SS. The third pass edits only the SRAM
+# branches and repairs timing, on the extracted wires of the clock trees as
 # they stand.
 $(eval $(call eco_pass,eco,$(BUILD)/5_3_fill.odb,$(BUILD)/6_eco.odb,1))
 $(eval $(call eco_pass,eco2,$(BUILD)/6_eco.odb,$(BUILD)/6_eco2.odb,1))
