@@ -503,8 +503,8 @@ if {$violated && $::env(ECO_REPAIR)} {
   # tree came out slower. The buffer of a branch that leads by more than
   # MACRO_LEAD_PS plus 8 ps is made weaker, one drive at a time, and then a
   # small buffer goes in front of the pin. A step that would bring the lead
-  # under MACRO_LEAD_PS less 12 ps is undone. A branch that leads by less
-  # than MACRO_LEAD_PS less 12 ps loses the small buffer that an earlier pass
+  # under MACRO_LEAD_PS less 8 ps is undone. A branch that leads by less
+  # than MACRO_LEAD_PS less 8 ps loses the small buffer that an earlier pass
   # put in front of its pin, or gets a stronger buffer, and at the largest
   # drive a stronger buffer above it. This step runs in every pass: a branch
   # drives one SRAM clock pin and no register, so its edits are judged on
@@ -566,7 +566,7 @@ if {$violated && $::env(ECO_REPAIR)} {
         set old_master [$driver getMaster]
         $driver swapMaster [[ord::get_db] findMaster [lindex $weaker [expr {$index + 1}]]]
         set new_lead [macro_lead $pin]
-        if {$new_lead < $macro_target - 12} {
+        if {$new_lead < $macro_target - 8} {
           $driver swapMaster $old_master
           break
         }
@@ -574,7 +574,7 @@ if {$violated && $::env(ECO_REPAIR)} {
       } else {
         set stage [insert_stage $clock_pin $stage_master macro_delay]
         set new_lead [macro_lead $pin]
-        if {$new_lead < $macro_target - 12} {
+        if {$new_lead < $macro_target - 8} {
           remove_stage $clock_pin $stage
           break
         }
@@ -582,7 +582,7 @@ if {$violated && $::env(ECO_REPAIR)} {
       }
       set lead $new_lead
     }
-    while {$lead < $macro_target - 12 && [llength $steps] < 5} {
+    while {$lead < $macro_target - 8 && [llength $steps] < 5} {
       set driver [driver_of [$clock_pin getNet]]
       set index [lsearch $weaker [[$driver getMaster] getName]]
       if {[string match *_macro_delay_* [$driver getName]]} {
