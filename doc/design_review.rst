@@ -106,8 +106,9 @@ not been run yet is marked so in the tables.
        record "Clock trees: axi_clk delay chain at the FF"), the clock
        report of ``make signoff``,
        and the ``slack`` check of the full sign-off run on ``route_third``,
-       which misses hold at FF by 21.3 ps on scan inputs (listed in
-       ``signoff/pending``)
+       which missed hold at FF by 21.3 ps on scan inputs. Closed on
+       ``route_one_lane`` (sign-off run 4): hold +7.8 ps at FF, ``axi_clk``
+       within 5.5 ps of ``clk`` at FF
    * - 11
      - In shift mode the divided ``axi_clk`` is 20 ns, over the 10 ns shift
        period.
@@ -465,10 +466,12 @@ the fault and the checks that cover the fix.
      - Hold at FF and TT in ``make signoff``, the count by cause. Shown by
        ``route_third`` (-21.3 ps at FF on 351 scan inputs). Covered by
        ``route_one_lane``: 7,276 hold buffers on the final database (2,312
-       on port inputs, 1,111 on scan inputs), against 12,402 (run record
-       "Clock tree: hold buffers by cause"). Hold itself still misses there
-       (-22.5 ps at FF), after the ECO's clock edits, and stands in
-       ``signoff/pending``.
+       on port inputs, 1,111 on scan inputs) in sign-off run 2, against
+       12,402 (run record "Clock tree: hold buffers by cause"). Sign-off run
+       4 meets hold at every corner (+7.8 ps at FF) with 8,554 hold buffers
+       (3,450 on port inputs, 1,178 on scan inputs, 11.7% of the
+       instances), still a high share, which the 153.5 ps spread of
+       ``clk`` at SS drives.
    * - 4
      - The clock trees come from the tree builder with its own settings, not
        from the clock structure of the plan. The ``clk`` tree has 103.3 ps
@@ -484,9 +487,10 @@ the fault and the checks that cover the fix.
      - ``make clock-report`` at SS and FF, the clocks check of
        ``make signoff``. Shown by ``route_third``. Covered by
        ``route_one_lane`` (run record "Clock tree: slew and structure"):
-       clock slew 56.1 ps at TT, clk and axi_clk within 7.0 ps at FF. Four
-       SRAM pins still lie outside their lead and stand in
-       ``signoff/pending``.
+       clock slew 56.1 ps at TT, clk and axi_clk within 7.0 ps at FF. In
+       sign-off run 4 clock slew is 45.9 ps at TT, port registers lie within
+       56.2 ps of the mean, and every SRAM pin leads by 56.8 to 66.6 ps at
+       SS and 28.7 to 44.6 ps at FF (``make clock-report`` passes).
    * - 5
      - ``synth -flatten`` removes the module boundaries before
        ``opt_merge``, which joined the six ``rst_n`` copies into one pair
@@ -511,9 +515,11 @@ the fault and the checks that cover the fix.
      - Slack and electrical checks of ``make signoff``. Shown by
        ``route_third``. Covered by ``route_one_lane``. Its first sign-off
        run, with an ECO that repaired timing only, met setup and hold at
-       every corner with no slew violation. The second, whose ECO also
-       edited clocks, misses hold (run record "ECO: clocks and ports of the
-       routed block").
+       every corner with no slew violation. The second and third, whose ECO
+       also edited clocks and judged those edits on estimated wires, missed
+       hold by 22.5 and 3.9 ps at FF. The fourth runs three passes, the last
+       of which repairs timing on the extracted wires, and passes sign-off
+       (run record "ECO: clocks and ports of the routed block").
    * - 7
      - M8 straps joined to the rails under them put a via array along each
        strap, a wall on M3 to M7 every 5.4 um, and global routing kept an
@@ -585,14 +591,26 @@ Integrity-Tree Drain Buffer", section 16.
    * - Mutants and coverage (``make bench``)
      - Pass on the two-lane RTL, with 26 of 30 mutants over all modules and
        19 of 20 in control logic, 100% of lines and 99.6% of branches.
+   * - ``make signoff`` on run ``route_one_lane`` (run 4), and the release
+       run (``SIGNOFF_ARGS=--release``)
+     - SIGNOFF PASS in both runs: 28 checks pass and six have nothing to
+       judge in the sign-off run, and 29 pass in the release run, which
+       also compares its figures with the record. Setup +12.8 ps at SS, hold +7.8 ps at FF, clock slew
+       45.9 ps at TT, port registers within 56.2 ps of the mean, IR drop
+       1.68% per rail at 52.6 mW. The six own checks pass, and
+       ``signoff/pending`` is empty.
+   * - ``make signoff`` on run ``route_one_lane`` (run 3)
+     - SIGNOFF FAIL with 27 checks passing: hold missed by 3.9 ps at FF on
+       124 endpoints. Of the own checks, the clock report failed on three
+       SRAM pins (37.4 to 38.8 ps at SS).
    * - ``make signoff`` on run ``route_one_lane`` (run 2)
      - SIGNOFF FAIL with 25 checks passing. Routing (0 markers), DRC, LVS,
        setup at every corner (worst +12.9 ps), clock slew (56.1 ps at TT),
        IR drop (1.68% per rail at 52.6 mW), equivalence, gate-level
        simulation and every function check pass. Hold misses by 22.5 ps at
        FF, and seven port registers lie 63.0 ps from the mean at SS. Of the
-       own checks, the clock report fails on four SRAM pins. Every miss is
-       listed in ``signoff/pending``.
+       own checks, the clock report failed on four SRAM pins. Every miss was
+       listed in ``signoff/pending`` at the time.
    * - ``make signoff`` on run ``route_third``
      - Setup met in both modes at SS, TT and FF (worst +11.7 ps, func at
        SS). The testbench passes on the synthesized and the routed netlist,
@@ -600,5 +618,5 @@ Integrity-Tree Drain Buffer", section 16.
        Still open are 4,607 routing markers at the node and drain port
        edges, with the DRC rules and 172 LVS shorts that come from them,
        hold at FF (-21.3 ps) and TT (-6.7 ps), data slew at 206 pins and
-       clock slew at 14 clock pins. Every miss is listed in
-       ``signoff/pending``.
+       clock slew at 14 clock pins. Every miss was listed in
+       ``signoff/pending`` at the time.

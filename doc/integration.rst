@@ -306,16 +306,20 @@ is 1.32% by the figures below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 60
+   :widths: 40 30 30
 
    * - Figure
+     - One lane, ``route_one_lane``
      - Two lanes, ``route_third``
    * - Static drop on VDD
+     - 1.68% (11.8 mV)
      - 1.68%
    * - Static drop on VSS
+     - 1.68% (11.8 mV)
      - 1.68%
-   * - Power at TT
+   * - Power at TT, sustained workload
+     - 52.6 mW
      - 57.3 mW
 
-The one-lane block has not been routed yet, so its drop has not been
-measured.
+The one-lane figures are those of the signed-off block (sign-off run 4 of
+``route_one_lane``).

@@ -768,7 +768,8 @@ is added to or removed from the logic to approach the estimate.
 
 The table compares the plan's estimate with the two-lane run
 ``place_second`` and with the one-lane run ``route_one_lane`` (synthesis
-at d6742e2, placement and routing at ae36d2a), at SS.
+at d6742e2, placement and routing at ae36d2a and again with the same
+figures at 0c473fc, ECO at 76a22dc), at SS.
 
 .. list-table::
    :header-rows: 1
@@ -825,16 +826,19 @@ at d6742e2, placement and routing at ae36d2a), at SS.
    * - Routed instances, taps included, fill excluded
      - about 54,000 with port and scan hold buffers
      -
-     - 77,170
+     - 78,829
    * - Of these, hold buffers
      -
      - 12,402 (``route_third``)
-     - 6,927
+     - 8,554
 
 The areas after synthesis are those of the Liberty files, and the areas
 without the mapping buffers are taken at the floorplan from the cell
-outlines. The routed one-lane block holds 71,603 cells with a function,
-clock tree and ties included, and 5,567 taps.
+outlines. The routed one-lane block (sign-off run 4) holds 73,262 cells
+with a function, clock tree and ties included, and 5,567 taps. Its hold
+buffers are 11.7% of the instances without taps and fill: 3,890 between
+registers, 3,450 on port inputs, 1,178 on scan inputs and 36 on SRAM
+inputs.
 
 17.2 Outline
 ------------
@@ -1068,7 +1072,7 @@ the middle of the die.
 17.7 Timing
 -----------
 
-The routed one-lane block (run ``route_one_lane``, full sign-off run 2)
+The routed one-lane block (run ``route_one_lane``, full sign-off run 4)
 was timed with parasitics extracted from the layout, 40 ps of setup and
 8 ps of hold uncertainty and 5% derate. The worst slack at each corner is
 given below. Paths through the SRAMs rest on their typical-only timing
@@ -1083,21 +1087,22 @@ views and are estimates.
      - Hold (ps)
      - Worst endpoint
    * - SS
-     - +12.9
-     - -13.8
-     - setup ``root_counters[51]``, hold ``input_addr[39]`` from its port
+     - +12.8
+     - +25.4
+     - setup ``root_counters[51]``, hold ``input_data[291]`` from its port
    * - TT
-     - +243.1
-     - -13.5
-     - hold ``input_data[281]`` scan input
+     - +250.3
+     - +15.2
+     - setup ``u_line_egress`` output gate enable, hold ``key_power[0][41]``
    * - FF
-     - +325.2
-     - -22.5
-     - hold at the ``u_line_high`` address pin
+     - +331.1
+     - +7.8
+     - setup as at TT, hold ``line_addr[15]`` from ``staged_addr[15]``
 
-The hold misses came with the clock edits of the ECO stage (section 17.8).
-The first sign-off run on the same routed database, before those edits, met
-hold by +4.8 ps at FF and +16.7 ps at TT and SS.
+The shift mode meets setup by 5.40 ns at SS and hold by the same figures.
+Run 2 missed hold by up to 22.5 ps at FF and run 3 by 3.9 ps, each after
+clock edits of the ECO stage that it had judged on estimated wires. Run 4
+repairs hold in a third ECO pass on the extracted wires (section 17.9).
 
 The placed two-lane design (run ``place_second``) meets setup at the slow
 corner with ideal clocks, 40 ps of setup uncertainty and 5% derate (10% on
@@ -1183,27 +1188,65 @@ below. The limits are those of the project's own clock report.
    * - ``clk`` mean insertion (ps)
      -
      - 479.4 / 277.7
-     - 461.9 / 275.0
+     - 458.6 / 273.2
    * - ``clk`` spread (ps)
      -
      - 103.3 / 72.1
-     - 157.6 / 95.7
+     - 153.5 / 90.9
    * - ``axi_clk`` mean minus ``clk`` mean (ps)
      - within 10 at FF
      - -16.8 / -5.8
-     - -12.3 / -7.0
+     - -9.4 / -5.5
    * - SRAM clock lead (ps)
      - 60 +/- 15 at SS, 35 +/- 15 at FF
      - 58.7 to 77.1 / 26.5 to 57.2
-     - 8.4 to 87.2 / -5.1 to 53.3
+     - 56.8 to 66.6 / 28.7 to 44.6
    * - Register clock slew, worst at TT (ps)
      - 60
      - 98.9
-     - 56.1
+     - 45.9
 
-Four SRAM pins of ``route_one_lane`` lie outside their lead. The ECO stage
-weakened their early branches, and its clock-slew step then sized three of
-them up again and put a buffer in front of ``u_line_high``.
+The ``route_one_lane`` column is that of sign-off run 4, after the three
+ECO passes of section 17.9, which set each SRAM branch on the extracted
+wires. The ``clk`` spread grew from 103.3 to 153.5 ps at SS with the early
+port branches, the delay buffers of the drain port gate and the clock gates
+that the ECO moved up the tree. The tree was not balanced again, and the
+spread sets much of the hold buffering (8,554 buffers, section 17.1).
+
+17.9 Engineering Change
+-----------------------
+
+The routed database passes through three ECO passes (``make eco``). Each
+pass reads the parasitics extracted from its starting database at SS, TT
+and FF, makes its edits, repairs slew, capacitance, setup and hold at the
+three corners with 10 ps of margin, legalizes only the cells that it added,
+resized or moved, and routes again every net whose pins changed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Pass
+     - Edits before the repair
+   * - ``eco``
+     - A buffer beside the pin of each output port that has none. Clock nets
+       whose register pins are slower than 50 ps at SS are sized up or split.
+       A port clock gate whose earliest register leads the register mean by
+       more than 55 ps at SS gets delay buffers in front of it. A clock gate
+       whose port registers lie more than 55 ps after the mean at SS or FF
+       is moved one tree buffer up. Each SRAM branch is set 52 to 68 ps ahead
+       of the mean at SS.
+   * - ``eco2``
+     - The same edits, on the extracted wires of the first pass, which judged
+       its own new clock nets on estimates.
+   * - ``eco3``
+     - Only the SRAM branches, so that no clock wire that the hold repair
+       relies on is an estimate. A branch at its largest drive gets a
+       stronger buffer above it where that buffer drives SRAM branches alone.
+
+Each pass names the cells it adds after itself (``eco_``, ``eco2_``,
+``eco3_``). The passes of ``route_one_lane`` and their figures are given in
+the run record "ECO: clocks and ports of the routed block".
 
 18. Model Checking
 ==================

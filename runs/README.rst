@@ -35,12 +35,19 @@ route_one_lane     global route  +29.9      0         -11.4  0            n/a   
 route_one_lane     routed        n/a        n/a       n/a    0            0        n/a       n/a        6,006
 route_one_lane     ECO, run 1    +12.9      0         +4.8   0            0        10,660.5  77,170     6,927
 route_one_lane     ECO, run 2    +12.9      0         -22.5  0            0        10,693.7  77,552     7,276
+route_one_lane     ECO, run 3    +12.5      0         -3.9   0            0        10,787.4  78,836     8,559
+route_one_lane     ECO, run 4    +12.8      0         +7.8   0            0        10,786.9  78,829     8,554
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
-The two ECO rows give the slack of the full sign-off run on the final
+The ECO rows give the slack of the full sign-off run on the final
 database, the worst over SS, TT and FF. Run 1 repaired timing only. Run 2
 added the clock edits of the run record "ECO: clocks and ports of the
-routed block", and is the run that the README cites.
+routed block". Run 3 ran the ECO in two passes, the second on the first
+one's extracted wires. Run 4 adds a third pass that edits only the SRAM
+branches and repairs timing. It was built from an empty build folder: the
+stages up to routing at 0c473fc, with the same figures as the rows above,
+and the ECO passes at 76a22dc. Run 4 is the run that signed off (SIGNOFF
+PASS) and that the README cites.
 
 place_second differs from place_first only in the
 RTL, whose node_req_write register gained its reset. Its worst clk path runs
@@ -91,13 +98,14 @@ flow.
 - ``cts_clock_slew.rst``: the clock trunk, leaf clusters and driver sizing.
 - ``route_one_lane.rst``: pins at three tracks, and detailed routing to no
   marker.
-- ``eco_route_one_lane.rst``: the clock and port edits of the ECO stage, and
-  the two sign-off runs.
+- ``eco_route_one_lane.rst``: the clock and port edits of the ECO stage, its
+  three passes, and the four sign-off runs.
 
 ``signoff.csv`` is written by ``signoff run --record`` (through ``make
 signoff SIGNOFF_ARGS=--record``) and holds the main figures of the last full
-sign-off run, run 2 on route_one_lane. The verdict lines of that run are
-kept in ``reports/signoff_full.txt``.
+sign-off run, run 4 on route_one_lane. The verdict lines of that run are
+kept in ``reports/signoff_full.txt``, and those of the release run, which
+compares its figures with ``signoff.csv``, in ``reports/signoff_release.txt``.
 
 Excerpts of the stage reports are kept in ``reports/``: the clock insertion
 per clock and per SRAM pin, the slack summaries after the clock tree and

@@ -10,31 +10,31 @@ one flat block named `todi_itdb` with eight SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-The picture shows the routed block of run `route_one_lane`, with the signal wires over the
-cells. The line macros sit at the south end of each column, the four counter-cache data
-macros in the middle band with the two tag macros in the channel between them, and the hash
-lane and node port in the north band.
+The picture shows the routed block of run `route_one_lane` after its three ECO passes,
+with the signal wires over the cells. The line macros sit at the south end of each column,
+the four counter-cache data macros in the middle band with the two tag macros in the channel
+between them, and the hash lane and node port in the north band.
 
 ## Status
 
-The block is not signed off. The full sign-off run on the routed one-lane
-block (run `route_one_lane`, `make signoff`) ends in SIGNOFF FAIL on two
-checks, with 25 passing. Hold misses by 22.5 ps at FF, 13.5 ps at TT and
-13.8 ps at SS, and seven late port registers of the node request data sit
-0.5 ps past the 62.5 ps port-skew limit at SS. Of the own checks, the clock
-report fails on the clock lead of four SRAM pins, and the other four pass.
-Each miss stands in `signoff/pending` with its figure and cause. Routing,
-DRC, LVS, setup at every corner, clock slew, IR drop, power, equivalence,
-gate-level simulation and every function check pass. Release 1.0 has not
-been made.
+The block is signed off and released as version 1.0. The full sign-off run
+on the routed one-lane block (run `route_one_lane`, `make signoff` with
+`--record`) ends in SIGNOFF PASS: 28 checks pass, and six have nothing to
+judge (no frozen view, no antenna rules in the kit, no rebuilt view, no
+hardened block, no fault of the project's own, and the record that the run
+itself writes). The release run (`signoff run --release`, through `make
+signoff`) passes on the same database. The six own checks pass, and
+`signoff/pending` is empty.
 
-The first sign-off run on the same routed database, with an ECO stage that
-repaired timing only, passed hold at every corner but failed the port
-buffers of three scan outputs, 81.3 ps of port-register lead at SS and
-86.7 ps of clock slew at TT. The ECO stage then gained the clock edits that
-fixed those three, and its hold repair, judged on estimated wires for the
-edited clock nets, left the hold misses above (run record "ECO: clocks and
-ports of the routed block").
+The run was built from an empty build folder. The first stages ran at
+0c473fc, and the checkout was moved forward to 76a22dc before the ECO
+stage. Every stage whose inputs changed on the way, the three ECO passes
+on, ran again. Each pass of the ECO stage works on the wires that the pass
+before it left, extracted at SS, TT and FF (specification, section 17.9;
+run record "ECO: clocks and ports of the routed block"). The two earlier
+sign-off runs on the same routed database each failed on what one ECO pass
+had judged on estimated wires: hold by 22.5 ps at FF after one pass, and by
+3.9 ps at FF after two.
 
 The two-lane block synthesized to 78,950 cells and placed to 81,459
 instances (run `place_second`), far above the estimate of about 50,000
@@ -44,14 +44,14 @@ stays in the parameter's range and keeps a short testbench run of its own
 (`make two-lane`). RTL frozen at d6742e2.
 
 The table compares the targets with the measured results of the full
-sign-off run on `route_one_lane` (`make signoff` at aa50d35, parasitics
-extracted from the routed layout), unless another run is named. Flow runs
-are listed in `runs/README.rst`.
+sign-off run on `route_one_lane` (`make signoff`, ECO passes at 76a22dc,
+parasitics extracted from the routed layout), unless another run is named.
+Flow runs are listed in `runs/README.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +12.9 ps (func), +5.44 ns (shift) | route_one_lane |
-| Hold at FF, TT and SS | >= 0 | -22.5 ps at FF (644 endpoints), -13.5 ps at TT, -13.8 ps at SS | route_one_lane (pending) |
+| Core clock at SS, 0.63 V, 100 C | 1.25 ns, WNS >= 0 | +12.8 ps (func), +5.40 ns (shift) | route_one_lane |
+| Hold at FF, TT and SS | >= 0 | +7.8 ps at FF, +15.2 ps at TT, +25.4 ps at SS | route_one_lane |
 | AXI4-Lite clock | 2.5 ns, divided, synchronous | met (the setup figure above is the worst over both clocks) | route_one_lane |
 | Shared-line interval (runs of four, hits) | <= 16 cycles | 11.92 | route_one_lane, `+test=workload` |
 | Unshared-line interval (hits) | <= 48 cycles | 48.00 | route_one_lane, `+test=unshared` |
@@ -64,12 +64,12 @@ are listed in `runs/README.rst`.
 | Routing layers | signals M1 to M7, grid M8 and M9 | signals M2 to M7, grid on M1, M2 and M9 | route_one_lane, `make final-floorplan` |
 | Detailed-routing markers, DRC, LVS | none | 0 markers, DRC and LVS pass | route_one_lane |
 | Static IR drop per rail | <= 3% | 1.68% on VDD and on VSS (11.8 mV), at 52.6 mW (TT, sustained workload) | route_one_lane |
-| Clock slew at register pins | <= 60 ps at TT | 56.1 ps | route_one_lane |
-| Port registers against the clock mean | within 62.5 ps | 63.0 ps at SS, 7 late registers (pending) | route_one_lane |
-| Clock insertion and skew (clk) | | 461.9 ps mean and 157.6 ps spread at SS, 275.0 and 95.7 ps at FF | route_one_lane, `make clock-report` |
-| clk to axi_clk match at FF | within 10 ps | -7.0 ps | route_one_lane, `make clock-report` |
-| SRAM clock lead | 60 +/- 15 ps at SS, 35 +/- 15 ps at FF | 8.4 to 87.2 ps at SS, four pins outside (pending) | route_one_lane, `make clock-report` |
-| Placed instances | about 50,000 (estimate) | 77,552 with taps, of which 7,276 hold buffers | route_one_lane |
+| Clock slew at register pins | <= 60 ps at TT | 45.9 ps | route_one_lane |
+| Port registers against the clock mean | within 62.5 ps | 56.2 ps | route_one_lane |
+| Clock insertion and skew (clk) | | 458.6 ps mean and 153.5 ps spread at SS, 273.2 and 90.9 ps at FF | route_one_lane, `make clock-report` |
+| clk to axi_clk match at FF | within 10 ps | -5.5 ps | route_one_lane, `make clock-report` |
+| SRAM clock lead | 60 +/- 15 ps at SS, 35 +/- 15 ps at FF | 56.8 to 66.6 ps at SS, 28.7 to 44.6 ps at FF | route_one_lane, `make clock-report` |
+| Placed instances | about 50,000 (estimate) | 78,829 with taps, of which 8,554 hold buffers | route_one_lane |
 
 The function checks of the sign-off command pass in the same run. They
 cover the twelve bench runs, coverage (100% of lines, 99.1% of branches),
@@ -77,8 +77,16 @@ cover the twelve bench runs, coverage (100% of lines, 99.1% of branches),
 testbench on the synthesized and the routed netlist, and equivalence of the
 two netlists. The test plan and the arguments for the surviving mutants are
 in section 19 of the specification. The verdict lines are kept in
-`runs/reports/signoff_full.txt` and the own checks in
+`runs/reports/signoff_full.txt`, those of the release run in
+`runs/reports/signoff_release.txt`, and the own checks in
 `runs/reports/own_checks_route_one_lane.txt`.
+
+Hold buffers make 11.7% of the instances without taps and fill (8,554 of
+73,270; `runs/reports/hold_buffers_route_one_lane.txt`): 3,890 between
+registers, 3,450 on port inputs, 1,178 on scan inputs and 36 on SRAM
+inputs. That share is high for a production block. The port-input and
+register-to-register shares follow from the 153.5 ps spread of `clk` at SS,
+which the tree has not been balanced again to reduce.
 
 The supply grid has rails on M1 and M2 and straps on M9, without the M8
 straps of the plan. A strap joined to the rail under it put a via array
@@ -91,7 +99,7 @@ the specification derives the grid as built (section 17.6).
 The project needs the installed tools OpenROAD, Yosys (with read_slang), Verilator, Icarus
 Verilog, KLayout and the sign-off command `signoff`, and the ASAP7 platform under
 `$FLOW_HOME/platforms/asap7`. Only `signoff` judges sign-off. A run that ends in SIGNOFF PASS
-is signed off, and none has yet.
+is signed off.
 
 | Command | What it does |
 |---|---|
@@ -99,7 +107,8 @@ is signed off, and none has yet.
 | `make place` | Synthesis, floorplan, supply grid, placement and scan stitching |
 | `make cts` | Clock trees and timing repair at both corners |
 | `make route` | Global and detailed routing, and fill |
-| `make final` | ECO stage on the routed database, final database, netlist, DEF and GDS |
+| `make eco` | Three ECO passes on the routed database, each on the extracted wires of the one before (specification, section 17.9) |
+| `make final` | The ECO passes, then the final database, netlist, DEF and GDS |
 | `make handoff` | Hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF per corner, SDC per mode) |
 | `make handoff-check` | The LEF and Liberty read back by OpenROAD and OpenSTA, and one port path of the model compared with the flat timing |
 | `make signoff` | Everything above, then `signoff run` on the whole configuration and the own checks below |
@@ -112,7 +121,7 @@ is signed off, and none has yet.
 ## Hand-off views
 
 `make handoff` builds the views below from the final database
-(`build/todi_itdb/final.odb`, after the ECO stage) into
+(`build/todi_itdb/final.odb`, after the three ECO passes) into
 `build/todi_itdb/handoff/`. The Liberty and SPEF of each corner come from a
 session of their own, with parasitics extracted from the routed layout and
 the functional constraints without the port driving cell.
@@ -135,7 +144,7 @@ leaves out the 5% derate that the flat timing applies.
 
 ## Sign-off
 
-`make signoff` builds the final database and GDS through the ECO stage, runs
+`make signoff` builds the final database and GDS through the three ECO passes, runs
 the sign-off command on `signoff/todi_itdb.toml`, and then runs the
 project's own checks on the final database. Each own check writes one line to
 `build/todi_itdb/reports/own_checks.txt`. The target fails when the verdict is
@@ -143,9 +152,9 @@ FAIL or ERROR, or when an own check fails without a row under its key in
 `signoff/pending`.
 
 The own checks cover the targets that the sign-off command does not
-measure. They are listed below. The `handoff` check joined after the full
-run on `route_one_lane`, and passes on its views (24.7 ps between the model
-and the flat timing).
+measure. They are listed below. On `route_one_lane` all six pass, the
+`handoff` check with 27.6 ps between the model and the flat timing of the
+`drain_data[0]` path.
 
 | Key | Target | Check |
 |---|---|---|
@@ -161,6 +170,16 @@ measurement of the project's own is needed, and the report records this.
 Timing, slew, routing layers of the wires and the port registers' clock
 arrivals are judged by the sign-off command. `make test-own-checks` shows
 each own check failing on a bad input from `tests/cases/`.
+
+## Release
+
+Release 1.0 is commit 5a06c1c. Its release run, `make signoff
+SIGNOFF_ARGS=--release` on the database of the sign-off run above, ends in
+SIGNOFF PASS with 29 checks passing and five with nothing to judge. It
+also compares the run's figures with `runs/signoff.csv`, which that
+sign-off run wrote, and all 18 agree (`runs/reports/signoff_release.txt`).
+The six own checks pass in the release run too. Later commits
+change only documents and run records.
 
 ## Layout of the repository
 
