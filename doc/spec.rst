@@ -1192,10 +1192,12 @@ keep their cell, so at the gate level only the ungated buffers move, and the
 leaves absorb what is left. Every clock net above the leaves is routed on
 M5 to M7 with double width and double spacing, so that its routed delay
 follows the estimate. Global routing times the tree again on its
-parasitics, balances the first tree level, the gate level and the leaves
-once more, and stops the flow ahead of detailed routing unless the spread,
-the SRAM lead and the clock slew meet the bounds of the clock report and
-setup and hold lie within 20 ps and 10 ps of being met.
+parasitics and leaves it as built: resizing tree buffers on global-route
+parasitics stopped the stage with EST-0104 (run record "Clock tree: clk
+spread and hold buffers, 1.0 and 1.1", section 7.5). It stops the flow
+ahead of detailed routing unless the spread, the SRAM lead and the clock
+slew meet the bounds of the clock report and setup and hold lie within
+20 ps and 10 ps of being met.
 
 The fill buffer's clock gate (``u_node_port.u_fill_gate``) and its clones
 join the tree one level up, which puts its 512 registers one tree stage
@@ -1212,10 +1214,23 @@ groups, each group's figure being the mean of the registers that launch
 into it, so that a group fed from the early branch stays inside the clock
 report's 60 +/- 15 ps band. The aim lies 7 ps above the band's centre,
 because the lead at FF, which the macro input hold needs, is little more
-than half the lead at SS. The buffer is hung at the output of one of the
+than half the lead at SS. Where the two groups' means lie apart, the aim is
+clamped to 5 ps inside the band of each group, or set to the middle of
+what the two bands leave where that is under 10 ps: the counter cache's
+address registers sit 13 to 22 ps later than its write-data registers,
+and at 67 ps from their mean the address pins led by 76 to 78 ps (scratch
+trial t1 of the tree stage). The buffer is hung at the output of one of the
 first three tree levels, chosen by predicted arrival and corrected on the
 timed one, and its drive is then stepped until the pin lies within 3 ps of
-its target or the slew bar stops it. The lead is timed as the clock report
+its target or the slew bar stops it. A branch that the slew bar stops more
+than 10 ps early, or early enough that a pin group leads by more than the
+band, gets a delay stage beside its buffer, between the tap and the buffer.
+The stage comes at the largest drive, where it adds about 15 to 20 ps, and
+the branch is then trimmed on a ladder: the stage steps down for more
+delay, and the buffer steps up for less once the stage is at its largest.
+A stage that is still early at the smallest drive gets another, up to
+three. The targets are timed again in every round, since the branches load
+the tree nets they hang on. The lead is timed as the clock report
 times it, on late arrivals with the derates at 1. The ``axi_clk`` tree holds 204 registers
 and is built by the same procedure. A chain of buffers between its port and
 its trunk delays it until its mean meets the ``clk`` mean at FF within 5 ps.

@@ -448,8 +448,11 @@ proc launching_groups {iterm} {
 }
 
 # The branch buffers load the tree nets they hang on and move the registers
-# below them, so the target is timed again in every round
+# below them, so the target is timed again in every round. Every group must
+# also lie inside the clock report's band at SS: the aim is clamped to 5 ps
+# inside it, or set to its middle where the groups' means leave less room.
 proc macro_target {launching lead} {
+  lassign $::env(MACRO_BAND_PS) centre tolerance
   set means {}
   foreach names $launching {
     set arrivals {}
@@ -463,7 +466,15 @@ proc macro_target {launching lead} {
       lappend means [mean $arrivals]
     }
   }
-  expr {[mean $means] - $lead}
+  set target [expr {[mean $means] - $lead}]
+  set earliest [expr {[tcl::mathfunc::max {*}$means] - $centre - $tolerance}]
+  set latest   [expr {[tcl::mathfunc::min {*}$means] - $centre + $tolerance}]
+  if {$latest - $earliest < 10} {
+    set target [expr {($earliest + $latest) / 2.0}]
+  } else {
+    set target [expr {min(max($target, $earliest + 5), $latest - 5)}]
+  }
+  list $target $earliest
 }
 set branch_master   [$db findMaster BUFx4_ASAP7_75t_L]
 set buffer_delay_ps 25
@@ -501,14 +512,18 @@ proc choose_net {candidates pin_x pin_y offset target dbu} {
 set index 0
 foreach iterm $macro_clock_pins {
   dict set launching $index [launching_groups $iterm]
-  dict set targets $index [macro_target [dict get $launching $index] $macro_lead_ps]
+  lassign [macro_target [dict get $launching $index] $macro_lead_ps] target first
+  dict set targets $index $target
+  dict set earliest $index $first
   incr index
 }
 
 proc retarget {} {
-  global targets launching macro_lead_ps
+  global targets earliest launching macro_lead_ps
   foreach index [dict keys $targets] {
-    dict set targets $index [macro_target [dict get $launching $index] $macro_lead_ps]
+    lassign [macro_target [dict get $launching $index] $macro_lead_ps] target first
+    dict set targets $index $target
+    dict set earliest $index $first
   }
 }
 
@@ -577,63 +592,170 @@ sta::worst_slack_cmd max
 
 # The branch buffer's drive then trims each pin to within 3 ps of its
 # target. A step down that breaks the slew bar is taken back, and the drive
-# stays there.
-set floor   [dict create]
-set last    [dict create]
-set settled [dict create]
-for {set round 0} {$round < 12} {incr round} {
-  set resized 0
-  retarget
-  foreach branch $branches index [lsort -integer [dict keys $targets]] {
-    lassign $branch iterm buffer
-    set name [$buffer getName]
-    set pin "[[$iterm getInst] getName]/clk"
-    set error [expr {[late_arrival $pin slow] - [dict get $targets $index]}]
-    set slew [get_property [get_pins $pin] slew_max]
-    set index [lsearch $::tree_sizes [[$buffer getMaster] getName]]
-    if {$slew > $clock_slew_ps && $index + 1 < [llength $::tree_sizes]} {
-      incr index
-      dict set floor $name $index
-    } elseif {[dict exists $settled $name]} {
-      continue
-    } elseif {$error > 3 && $index + 1 < [llength $::tree_sizes]} {
-      incr index
-      set step 1
-    } elseif {$error < -3 && $index > 0 && (![dict exists $floor $name] || $index > [dict get $floor $name])} {
-      incr index -1
-      set step -1
-    } else {
-      continue
-    }
+# stays there. Once a branch has a delay stage (below), the newest stage is
+# the one trimmed, and the branch buffer only steps up for the slew bar.
+proc trim_cell {index buffer} {
+  global delay_stages block
+  if {[dict exists $delay_stages $index]} {
+    return [$block findInst [lindex [dict get $delay_stages $index] end]]
+  }
+  return $buffer
+}
 
-    # A branch that turns back has found the drive nearest its target
-    if {[info exists step]} {
+proc trim_branches {} {
+  global branches targets clock_slew_ps db stage_floor
+  set top      [expr {[llength $::tree_sizes] - 1}]
+  set floor    [dict create]
+  set last     [dict create]
+  set previous [dict create]
+  set settled  [dict create]
+  for {set round 0} {$round < 16} {incr round} {
+    set resized 0
+    retarget
+    foreach branch $branches index [lsort -integer [dict keys $targets]] {
+      lassign $branch iterm buffer
+      set cell [trim_cell $index $buffer]
+      set name [$buffer getName]
+      set pin "[[$iterm getInst] getName]/clk"
+      set error [expr {[late_arrival $pin slow] - [dict get $targets $index]}]
+      set slew [get_property [get_pins $pin] slew_max]
+      set size [lsearch $::tree_sizes [[$buffer getMaster] getName]]
+      if {$slew > $clock_slew_ps && $size < $top} {
+        $buffer swapMaster [$db findMaster [lindex $::tree_sizes [expr {$size + 1}]]]
+        dict set floor $name [expr {$size + 1}]
+        incr resized
+        continue
+      }
+      if {[dict exists $settled $name]} {
+        continue
+      }
+      set lowest [expr {[dict exists $floor $name] ? [dict get $floor $name] : 0}]
+
+      # Without a stage the buffer is trimmed. With one, the drives form a
+      # ladder: the stage steps up first and the buffer after it, and down
+      # in the reverse order, the buffer no lower than where the stage came.
+      if {$cell eq $buffer} {
+        set ladder [list $buffer $size $lowest]
+        set ladder_down $ladder
+      } else {
+        set lowest [expr {max($lowest, [dict get $stage_floor $index])}]
+        set stage_size [lsearch $::tree_sizes [[$cell getMaster] getName]]
+        if {$stage_size < $top} {
+          set ladder [list $cell $stage_size 0]
+        } else {
+          set ladder [list $buffer $size $lowest]
+        }
+        if {$size > $lowest} {
+          set ladder_down [list $buffer $size $lowest]
+        } else {
+          set ladder_down [list $cell $stage_size 0]
+        }
+      }
+      if {$error > 3 && [lindex $ladder 1] < $top} {
+        lassign $ladder target size
+        incr size
+        set step 1
+      } elseif {$error < -3 && [lindex $ladder_down 1] > [lindex $ladder_down 2]} {
+        lassign $ladder_down target size
+        incr size -1
+        set step -1
+      } else {
+        continue
+      }
+
+      # A branch that turns back has found the two drives around its target,
+      # and keeps the nearer
       if {[dict exists $last $name] && [dict get $last $name] != $step} {
         dict set settled $name 1
-        unset step
+        if {abs([dict get $previous $name]) < abs($error)} {
+          $target swapMaster [$db findMaster [lindex $::tree_sizes $size]]
+          incr resized
+        }
         continue
       }
       dict set last $name $step
-      unset step
+      dict set previous $name $error
+      $target swapMaster [$db findMaster [lindex $::tree_sizes $size]]
+      incr resized
     }
-    $buffer swapMaster [$db findMaster [lindex $::tree_sizes $index]]
-    incr resized
+    if {!$resized} {
+      break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+    sta::worst_slack_cmd max
   }
-  if {!$resized} {
+}
+
+# A branch still early once its buffer is at the smallest drive that meets
+# the slew bar gets a delay stage between the tap and the branch buffer, next
+# to the buffer. The stage comes at the largest drive and is then trimmed in
+# the buffer's place. A stage adds about 15 to 20 ps at SS even at its
+# largest drive, so it is added only where the
+# branch is more than half that early, or where a pin group leads by more
+# than the band. A branch whose stage is at the smallest drive and still
+# that early gets another, up to three.
+set delay_stages [dict create]
+set stage_floor  [dict create]
+set delay_master [$db findMaster [lindex $::tree_sizes end]]
+trim_branches
+for {set pass 0} {$pass < 3} {incr pass} {
+  retarget
+  set added 0
+  foreach branch $branches index [lsort -integer [dict keys $targets]] {
+    lassign $branch iterm buffer pin_x pin_y
+    set pin "[[$iterm getInst] getName]/clk"
+    set arrival [late_arrival $pin slow]
+    set error [expr {$arrival - [dict get $targets $index]}]
+    if {$error >= -10 && $arrival >= [dict get $earliest $index] + 1} {
+      continue
+    }
+    set cell [trim_cell $index $buffer]
+    if {$cell ne $buffer && [[$cell getMaster] getName] ne [lindex $::tree_sizes 0]} {
+      continue
+    }
+    set input [$buffer findITerm A]
+    set tap [$input getNet]
+    set stage_name "macro_clock_delay_${index}_$pass"
+    set stage [odb::dbInst_create $block $delay_master $stage_name]
+    set stage_net [odb::dbNet_create $block $stage_name]
+    $stage_net setSigType CLOCK
+    $input disconnect
+    [$stage findITerm A] connect $tap
+    [$stage findITerm Y] connect $stage_net
+    $input connect $stage_net
+    $stage setLocation $pin_x $pin_y
+    $stage setPlacementStatus PLACED
+    if {![dict exists $stage_floor $index]} {
+      dict set stage_floor $index [lsearch $::tree_sizes [[$buffer getMaster] getName]]
+    }
+    dict lappend delay_stages $index $stage_name
+    puts [format "cts: %-44s %.1f ps early, delay stage %s" $pin [expr {-$error}] $stage_name]
+    incr added
+  }
+  if {!$added} {
     break
   }
   global_connect
   detailed_placement
   estimate_parasitics -placement
   sta::worst_slack_cmd max
+  trim_branches
 }
 
 retarget
 foreach branch $branches index [lsort -integer [dict keys $targets]] {
   lassign $branch iterm buffer
   set pin "[[$iterm getInst] getName]/clk"
-  puts [format "cts: %-44s %-20s on %-20s %.1f ps slow (target %.1f), slew %.1f ps" \
-    $pin [[$buffer getMaster] getName] [[[$buffer findITerm A] getNet] getName] [late_arrival $pin slow] \
+  set first $buffer
+  set stages 0
+  if {[dict exists $delay_stages $index]} {
+    set stages [llength [dict get $delay_stages $index]]
+    set first [$block findInst [lindex [dict get $delay_stages $index] 0]]
+  }
+  puts [format "cts: %-44s %-20s %d delay stages on %-20s %.1f ps slow (target %.1f), slew %.1f ps" \
+    $pin [[$buffer getMaster] getName] $stages [[[$first findITerm A] getNet] getName] [late_arrival $pin slow] \
     [dict get $targets $index] [get_property [get_pins $pin] slew_max]]
 }
 

@@ -97,6 +97,9 @@ CLOCK_EARLY_GATES := u_node_port.u_fill_gate.u_icg
 # the clock report's 60 +/- 15 ps, because the FF lead that the macro input
 # hold needs follows at little more than half of it
 CLOCK_MACRO_LEAD_PS := 67
+# The clock report's SRAM band at SS (centre and tolerance), which every pin
+# group of a macro must meet; set in the clock report's settings
+CLOCK_MACRO_BAND = $(MACRO_LEAD_SLOW_PS) $(MACRO_LEAD_TOLERANCE_PS)
 SETUP_MARGIN_PS := 10
 HOLD_MARGIN_PS  := 10
 # Detailed routing starts only from global-route timing within these
@@ -266,7 +269,7 @@ CLOCK_SETTINGS  := $(CLOCK_SLEW_PS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMET
                    $(CLOCK_LEVEL_TOLERANCE_PS) $(CLOCK_MACRO_LEAD_PS) $(CLOCK_EARLY_GATES)
 
 $(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
-	@$(call stamp,$@,flow/cts.tcl $(STAGE_INPUTS) $(BUILD)/3_place.odb,$(CORNERS) $(CLOCK_SETTINGS))
+	@$(call stamp,$@,flow/cts.tcl $(STAGE_INPUTS) $(BUILD)/3_place.odb,$(CORNERS) $(CLOCK_SETTINGS) $(CLOCK_MACRO_BAND))
 
 $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sha
 	@echo "clock trees: $@"
@@ -275,7 +278,7 @@ $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sha
 	CLOCK_GATE_FANOUT=$(CLOCK_GATE_FANOUT) CLOCK_GATE_DIAMETER=$(CLOCK_GATE_DIAMETER) \
 	CLOCK_TREE_FANOUT=$(CLOCK_TREE_FANOUT) CLOCK_TREE_DIAMETER=$(CLOCK_TREE_DIAMETER) CLOCK_TRUNK_STEP_UM=$(CLOCK_TRUNK_STEP_UM) \
 	CLOCK_LEVEL_TOLERANCE_PS=$(CLOCK_LEVEL_TOLERANCE_PS) MACRO_LEAD_PS=$(CLOCK_MACRO_LEAD_PS) \
-	CLOCK_EARLY_GATES="$(CLOCK_EARLY_GATES)" \
+	MACRO_BAND_PS="$(CLOCK_MACRO_BAND)" CLOCK_EARLY_GATES="$(CLOCK_EARLY_GATES)" \
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@grep '^cts:' $(LOGS)/cts.log
 

@@ -421,8 +421,44 @@ moves the registers below them later after the target was taken. Trial
 b14 (main's tree stage, the target timed again in every round) moved the
 targets up by 4 to 26 ps, and then six branches stopped 6 to 26 ps early at
 the slew bar on their level-3 taps (BUFx6f, 44.2 to 44.9 ps). Its clock
-report was not run. The next step is to let a branch stopped at the slew
-bar move to a later tap.
+report was not run.
+
+The trials after b14 changed only the SRAM step. b15 ran the whole tree
+stage; t1 to t7 ran the SRAM step alone on b14's tree-stage database
+(``4_1_cts.odb`` with its branch buffers and stages taken out), which gives
+the same arrivals as b15 up to that step. "Error" is the pin's arrival
+against the stage's target at SS, as the stage times it; the pin-group
+leads are those of the clock report (placement estimates, SS).
+
+=====  =============================================  ================  ==================================
+Trial  Step                                           Error, SS (ps)    Result
+=====  =============================================  ================  ==================================
+b15    RVT BUFx2 delay stage where over 5 ps early,   -3.9 to +27.4     the buffer, trimmed after the
+       branch buffer trimmed                                            stage, went to BUFx16f and stayed
+                                                                        late
+t1     stage trimmed instead of the buffer            -4.0 to +16.0     pin-group leads 40.1 to 77.5;
+                                                                        four groups out of the band
+t2     as t1, stage only where over 10 ps early       -5.8 to +2.7      no clock report
+t3     as t2, target clamped inside each group's      -9.1 to +8.6      data_high0 and data_high1 left
+       band                                                             6.6 and 9.1 ps early at the slew
+                                                                        bar, address lead about 77 and 80
+t4     as t3, stage also where a group leads over     -4.0 to +15.6     stages overshoot at their largest
+       the band; nearer of two drives kept                              drive
+t5     as t4, buffer steps up once the stage is at    -3.5 to +13.2     two write-data groups 42.8 and
+       its largest                                                      42.4 (45 is the edge)
+t6     as t5, first stage at the tap                  -4.3 to +16.5     no better; both t5 and t6 ran out
+                                                                        of trim rounds (12)
+t7     as t5, stage comes at its largest drive, 16    -0.8 to +6.5      main's tree stage; clock report
+       trim rounds                                                      below
+=====  =============================================  ================  ==================================
+
+In t1 the counter cache's address registers turned out 13 to 22 ps later
+than its write-data registers (445 against 422 to 431 ps at SS), so one
+clock pin can meet the band for both groups only within a window of 8 to
+17 ps, and the target is clamped into that window from t3 on. A delay stage
+adds 15 to 20 ps even at its largest drive, which is coarser than the
+windows: a branch a few picoseconds early at the slew bar can't be moved by
+a small amount.
 
 7.5 Not done
 ------------
