@@ -458,7 +458,15 @@ clock pin can meet the band for both groups only within a window of 8 to
 17 ps, and the target is clamped into that window from t3 on. A delay stage
 adds 15 to 20 ps even at its largest drive, which is coarser than the
 windows: a branch a few picoseconds early at the slew bar can't be moved by
-a small amount.
+a small amount. From t5 on, a branch with a stage also steps its buffer up
+once the stage is at its largest drive, and from t7 on the stage comes at
+its largest drive, so that the ladder fits in the trim rounds.
+
+The clock report of t7 (``make clock-report`` on its database, placement
+estimates) passes every bound: pin-group leads 46.3 to 70.7 ps at SS,
+``clk`` spread 38.2 ps at SS and 32.6 ps at FF, E 37.4 ps and 23.9 ps, the
+other port registers 0.8 ps and -3.9 ps from the mean, ``axi_clk`` +3.0 ps
+at FF, and no hold buffer on an SRAM input (hold repair had not run).
 
 7.5 Not done
 ------------
