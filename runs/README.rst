@@ -40,6 +40,9 @@ route_one_lane     ECO, run 4    +12.8      0         +7.8   0            0     
 route_tree         placement     +76.3      0         +18.4  n/a          n/a      10,003.0  68,596     0
 route_tree         clock tree    +41.7      0         +7.9   n/a          n/a      10,853.1  76,198     4,646
 route_tree         global route  +21.5      0         +7.6   0            n/a      10,883.4  76,413     4,723
+route_tree2        placement     +76.3      0         +18.4  n/a          n/a      10,003.0  68,596     0
+route_tree2        clock tree    +51.1      0         +3.8   n/a          n/a      10,862.0  76,307     4,748
+route_tree2        global route  +32.4      0         +0.6   0            n/a      10,893.7  76,545     n/a
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -56,7 +59,13 @@ route_one_lane     global route  165.9      93.3
 route_one_lane     final         153.5      90.9
 route_tree         clock tree    32.3       29.3
 route_tree         global route  40.7       22.4
+route_tree2        clock tree    38.2       32.6
+route_tree2        global route  50.2       31.2
 =================  ============  =========  =========
+
+``route_tree2`` is the full flow from an empty build folder at df8dc8c,
+whose tree stage adds the SRAM delay stages and the per-group clamp of the
+SRAM target (``clock_tree.rst``, section 7.4) to that of ``route_tree``.
 
 The ECO rows give the slack of the full sign-off run on the final
 database, the worst over SS, TT and FF. Run 1 repaired timing only. Run 2

@@ -196,33 +196,33 @@ under its own clock-gate clone or, where ungated, an RVT buffer, five tree
 levels of equal depth balanced at SS, a trunk from the south pin, and the
 fill buffer's gate one level up as the early input branch. The ECO stage
 only repairs timing on the extracted wires. Hold buffers come from the RVT
-buffers alone. Run `route_tree` (`make signoff SIGNOFF_ARGS=--record` from
-an empty build folder at 3e90f70) passed the tree stage and the stop ahead
-of detailed routing. Its routed figures and sign-off verdict are not yet
-recorded, so 1.1 is not released. The table compares it with 1.0 so far
-(`runs/clock_tree.rst`, section 7).
+buffers alone. The SRAM branches aim inside the band of each pin group, with
+a delay stage where a branch buffer stops early at the slew bar. Run
+`route_tree2` (`make signoff SIGNOFF_ARGS=--record` from an empty build
+folder at df8dc8c, checkout untouched) passed the tree stage and the stop
+ahead of detailed routing. Its routed figures and sign-off verdict are not
+yet recorded, so 1.1 is not released. The table compares it with 1.0 so far
+(`runs/clock_tree.rst`, section 7; the tree-stage figures are those of the
+clock report on its database, placement estimates).
 
-| Figure | 1.0 (`route_one_lane`) | 1.1 (`route_tree`) | 1.1 target |
+| Figure | 1.0 (`route_one_lane`) | 1.1 (`route_tree2`) | 1.1 target |
 |---|---|---|---|
-| `clk` spread at SS / FF, SRAMs and early branch aside | 153.5 / 90.9 ps (final) | 32.3 / 29.3 ps (tree stage), 40.7 / 22.4 ps (global route) | 60 / 40 ps |
-| Early input branch lead E at SS / FF | 12.1 / 4.6 ps (final) | 34.4 / 22.2 ps (tree stage) | 32 / 20 ps, within 15 |
-| `clk` mean insertion at SS / FF | 458.6 / 273.2 ps (final) | 435.7 / 254.8 ps (tree stage) | no more than 1.0 |
-| `axi_clk` against `clk` at FF | -5.5 ps (final) | +4.7 ps (tree stage) | within 10 ps |
-| Hold buffers | 5,165 (tree stage), 8,554 (final) | 4,646 (tree stage), 4,723 (global route) | at most 4,000 |
+| `clk` spread at SS / FF, SRAMs and early branch aside | 153.5 / 90.9 ps (final) | 38.2 / 32.6 ps (tree stage), 50.2 / 31.2 ps (global route) | 60 / 40 ps |
+| Early input branch lead E at SS / FF | 12.1 / 4.6 ps (final) | 37.4 / 23.9 ps (tree stage) | 32 / 20 ps, within 15 |
+| SRAM lead by pin group at SS | 56.8 to 66.6 ps against the mean (final) | 46.3 to 70.7 ps (tree stage) | 60 +/- 15 ps |
+| `clk` mean insertion at SS / FF | 458.6 / 273.2 ps (final) | 438.6 / 256.5 ps (tree stage) | no more than 1.0 |
+| `axi_clk` against `clk` at FF | -5.5 ps (final) | +3.0 ps (tree stage) | within 10 ps |
+| Hold buffers | 5,165 (tree stage), 8,554 (final) | 4,748 (tree stage) | at most 4,000 |
 | Clock edits after detailed routing | three ECO passes | none in the flow | none |
-| Standard-cell area at global route | 10,754.6 um2 | 10,883.4 um2 | lower than 1.0 on the final database |
+| Standard-cell area at global route | 10,754.6 um2 | 10,893.7 um2 | lower than 1.0 on the final database |
 
 The hold buffers are over their target because the drain input register
-stays on the main tree (2,237 buffers on `drain_data` at the tree stage,
-review finding 12). Three SRAM write-data groups of `route_tree` led their
-registers by 36.6 to 44.0 ps at SS at the tree stage, under the clock
-report's band, and five hold buffers lie on SRAM inputs. The tree stage on
-main now aims each SRAM branch at the mean of its own pin groups and taps
-the first three tree levels, which `route_tree` does not include. On a
-trial of it (`runs/clock_tree.rst`, section 7.4) five SRAM clocks still
-lead by 77 to 93 ps at SS, over the 75 ps bound, so the clock report would
-fail on it. Detailed routing of `route_tree` was still running when this
-was written.
+stays on the main tree (review finding 12): 3,582 of the 4,748 at the tree
+stage lie on input ports, most of them on `drain_data`. No hold buffer
+lies on an SRAM input at the tree stage. The earlier run `route_tree`
+(3e90f70) had three SRAM write-data groups under the band and five hold
+buffers on SRAM inputs at the tree stage; it was stopped in detailed
+routing.
 
 ## Layout of the repository
 
