@@ -468,7 +468,40 @@ estimates) passes every bound: pin-group leads 46.3 to 70.7 ps at SS,
 other port registers 0.8 ps and -3.9 ps from the mean, ``axi_clk`` +3.0 ps
 at FF, and no hold buffer on an SRAM input (hold repair had not run).
 
-7.5 Not done
+7.5 Detailed routing of route_tree2
+-----------------------------------
+
+``route_tree2`` (``make signoff SIGNOFF_ARGS=--record`` from an empty build
+folder at df8dc8c) passed the tree stage (the clock report as for t7 above)
+and the stop after global routing (0 overflow, setup +32.4 ps, spread
+50.2 ps at SS and 31.2 ps at FF, SRAM leads against the register mean 53.0
+to 73.6 ps at SS). Detailed routing then cleared its markers far more
+slowly than 1.0's (``route_one_lane.rst``), counted after each iteration:
+
+==========  ======  ======  ======  =====  =====  =====  =====  ====  ====  ====  ====  ====  ====  ====
+Iteration   0       1       2       3      4      5      6      7     8     9     10    11    12    13
+==========  ======  ======  ======  =====  =====  =====  =====  ====  ====  ====  ====  ====  ====  ====
+Markers     50,556  16,848  15,396  4,628  2,826  1,994  1,607  1,320 1,063 843   671   501   423   389
+==========  ======  ======  ======  =====  =====  =====  =====  ====  ====  ====  ====  ====  ====  ====
+
+From the second iteration on nearly every marker is a rect-only marker on
+M5 (384 of 389 after iteration 13), and 363 of those lie on clock nets with
+the wide rule: the tree levels, the clock-gate clones' outputs and the
+``axi_clk`` tree. The technology LEF gives M5 the width table 0.024, 0.12,
+0.216 um and up, and M6 and M7 0.032, 0.16 um and up, so the double width
+of the rule (0.048 um on M5, 0.064 um on M6 and M7) is no legal width on
+any of the three layers. Where such a wire meets a via or a pin of the
+default width, the merged shape is no rectangle, which the layer's
+rect-only rule forbids, and the router can only work round it piece by
+piece. The same markers held ``route_tree`` at 1,610 after six iterations.
+
+The fix keeps the double spacing and takes each layer's default width, the
+smallest in its table (the next, 0.12 um on M5, is five times as wide). A
+scratch run with that rule (global and detailed routing again on the
+global-route database of ``route_tree2``, four threads) was started to
+check it; its result is given below when it ends.
+
+7.6 Not done
 ------------
 
 - ``route_tree`` had not finished detailed routing when this record was
