@@ -607,6 +607,13 @@ in the plan before the flow was changed.
        shift and functional mode at FF, ``make scan-shift-check`` on
        ``route_tree``
 
+The plan's rule for the clock nets above the leaves, double width and
+double spacing on M5 to M7, is built with double spacing at the default
+width. The width tables of the technology LEF hold no double width on
+those layers, and the double-width wires of run ``route_tree2`` left
+rect-only markers on M5 that detailed routing cleared only slowly
+(specification, section 17.8).
+
 7. State of the Runs
 ====================
 

@@ -1190,8 +1190,13 @@ drive up or down (RVT drives below the LVT ones where a buffer must be
 slower), for up to six rounds, and the whole pass runs twice. Clock gates
 keep their cell, so at the gate level only the ungated buffers move, and the
 leaves absorb what is left. Every clock net above the leaves is routed on
-M5 to M7 with double width and double spacing, so that its routed delay
-follows the estimate. Global routing times the tree again on its
+M5 to M7 with double spacing, so that its routed delay follows the
+estimate. Its width stays the layer's default: the width tables of the
+technology LEF hold no double width on M5 to M7 (M5 allows 0.024 um, then
+0.12 um), and a double-width wire joined to a via of the default width
+breaks the layers' rect-only rule, which held the detailed routing of run
+``route_tree2`` at 365 markers after 14 iterations (run record "Clock
+tree: clk spread and hold buffers, 1.0 and 1.1", section 7.5). Global routing times the tree again on its
 parasitics and leaves it as built: resizing tree buffers on global-route
 parasitics stopped the stage with EST-0104 (run record "Clock tree: clk
 spread and hold buffers, 1.0 and 1.1", section 7.5). It stops the flow

@@ -282,13 +282,16 @@ sta::worst_slack_cmd max
 # Wide rule above the leaves
 # ----------------------------------------------------------------------------
 
-# Double width and spacing on M5 to M7 for every clock net above the leaf
-# clusters, so that the routed delay of the upper tree follows the estimate.
-# The rule is set before the balance, so that it is timed with it.
-create_ndr -name clock_2w2s \
-  -width   {M5 0.048 M6 0.064 M7 0.064} \
+# Double spacing on M5 to M7 for every clock net above the leaf clusters,
+# so that the routed delay of the upper tree follows the estimate. The width
+# stays the default: the width tables of M5 to M7 hold no double width (M5
+# goes from 0.024 to 0.12 um), and a 0.048 um wire joined to a via of the
+# default width breaks the layers' rect-only rule. The rule is set before
+# the balance, so that it is timed with it.
+create_ndr -name clock_1w2s \
+  -width   {M5 0.024 M6 0.032 M7 0.032} \
   -spacing {M5 0.048 M6 0.064 M7 0.064}
-set rule [$block findNonDefaultRule clock_2w2s]
+set rule [$block findNonDefaultRule clock_1w2s]
 foreach net $upper_nets {
   $net setNonDefaultRule $rule
 }
