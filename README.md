@@ -200,8 +200,12 @@ buffers alone. The SRAM branches aim inside the band of each pin group, with
 a delay stage where a branch buffer stops early at the slew bar. Run
 `route_tree2` (`make signoff SIGNOFF_ARGS=--record` from an empty build
 folder at df8dc8c, checkout untouched) passed the tree stage and the stop
-ahead of detailed routing. Its routed figures and sign-off verdict are not
-yet recorded, so 1.1 is not released. The table compares it with 1.0 so far
+ahead of detailed routing. Its detailed routing was held by rect-only
+markers on the double-width clock wires of M5 (365 markers after 14
+iterations), because the width tables of M5 to M7 hold no double width. The
+flow on main now routes those nets with double spacing at the default
+width (specification, section 17.8), and `route_tree2` can't sign off the
+routing check. Release 1.1 is not cut. The table compares it with 1.0 so far
 (`runs/clock_tree.rst`, section 7; the tree-stage figures are those of the
 clock report on its database, placement estimates).
 
