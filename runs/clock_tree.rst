@@ -325,16 +325,16 @@ buffer, one gate-level cell, five tree levels and three trunk buffers. Run
 
 The table gives the cells of the tree stage database (``4_1_cts.odb``).
 
-===========================  ========  ============================================
-Level                        Cells     Notes
-===========================  ========  ============================================
-Leaf buffers, clk            1,276     at most 16 registers within 20 um
-Gate level, clk              1,276     1,009 ICGx1 (76 of the RTL, 933 clones), 267 RVT buffers
-Tree levels, clk             5         at most six cells a group
-Trunk, clk                   3         one buffer every 40 um from the south pin
-axi_clk                      18 leaves four tree levels, two trunk buffers, five delay buffers
-Early branch                 35 gates  the fill buffer's gate and its clones, one level up
-===========================  ========  ============================================
+===========================  ==========  ============================================
+Level                        Cells       Notes
+===========================  ==========  ============================================
+Leaf buffers, clk            1,276       at most 16 registers within 20 um
+Gate level, clk              1,276       1,009 ICGx1 (76 of the RTL, 933 clones), 267 RVT buffers
+Tree levels, clk             5           at most six cells a group
+Trunk, clk                   3           one buffer every 40 um from the south pin
+axi_clk                      18 leaves   four tree levels, two trunk buffers, five delay buffers
+Early branch                 35 gates    the fill buffer's gate and its clones, one level up
+===========================  ==========  ============================================
 
 The clock-gate cells add 264.8 um2, against 19.9 um2 in 1.0, and the buffers
 of the database (tree, leaves and mapping) take 902.2 um2, against 960.8.
@@ -478,11 +478,16 @@ and the stop after global routing (0 overflow, setup +32.4 ps, spread
 to 73.6 ps at SS). Detailed routing then cleared its markers far more
 slowly than 1.0's (``route_one_lane.rst``), counted after each iteration:
 
-==========  ======  ======  ======  =====  =====  =====  =====  ====  ====  ====  ====  ====  ====  ====
-Iteration   0       1       2       3      4      5      6      7     8     9     10    11    12    13
-==========  ======  ======  ======  =====  =====  =====  =====  ====  ====  ====  ====  ====  ====  ====
-Markers     50,556  16,848  15,396  4,628  2,826  1,994  1,607  1,320 1,063 843   671   501   423   389
-==========  ======  ======  ======  =====  =====  =====  =====  ====  ====  ====  ====  ====  ====  ====
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====  ===  ===  ===  ===  ===  ===  ===
+Iteration  0       1       2       3      4      5      6      7      8      9    10   11   12   13   14   15
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====  ===  ===  ===  ===  ===  ===  ===
+Markers    50,556  16,848  15,396  4,628  2,826  1,994  1,607  1,320  1,063  843  671  501  423  389  365  344
+=========  ======  ======  ======  =====  =====  =====  =====  =====  =====  ===  ===  ===  ===  ===  ===  ===
+
+The run was stopped after the 15th iteration (2 h 33 min of detailed
+routing at 12 threads, the last iterations at about 10 minutes each), to
+give the machine to the trial of the rule below. It has no ECO, final
+database, sign-off verdict, power or final area.
 
 From the second iteration on nearly every marker is a rect-only marker on
 M5 (384 of 389 after iteration 13), and 363 of those lie on clock nets with
@@ -499,7 +504,9 @@ The fix keeps the double spacing and takes each layer's default width, the
 smallest in its table (the next, 0.12 um on M5, is five times as wide). A
 scratch run with that rule (global and detailed routing again on the
 global-route database of ``route_tree2``, four threads) was started to
-check it; its result is given below when it ends.
+check it. At four threads its first pass ended at 38,465 markers, against
+50,556 with the double width; it was then started again at 14 threads
+once ``route_tree2`` was stopped.
 
 7.6 Not done
 ------------
