@@ -566,7 +566,7 @@ in the plan before the flow was changed.
        pin group, and the hold that the branch moves inward counts in the
        hold buffers by cause.
      - Clock report (lead per pin group at SS and FF), sign-off hold at FF,
-       hold buffers by cause on the final database of ``route_tree``
+       hold buffers by cause on the final database of ``route_tree2``
    * - 13
      - FF cell delays run at about 0.57 of SS and wire delays do not, so a
        tree at 60 ps at SS lands at about 37.6 ps at FF, over a 35 ps bound.
@@ -574,7 +574,7 @@ in the plan before the flow was changed.
      - The tree is balanced and measured at both corners, at the tree stage
        and after global routing, and the FF bound is 40 ps. Global routing
        stops the flow ahead of detailed routing when either bound is missed.
-     - Tree stage and global-route reports of ``route_tree``, clock report
+     - Tree stage and global-route reports of ``route_tree2``, clock report
        on the final database
    * - 14
      - A lower ``clk`` insertion alone leaves ``axi_clk`` late, and each bit
@@ -584,7 +584,7 @@ in the plan before the flow was changed.
        until its mean meets the ``clk`` mean at FF within 5 ps. The new
        insertion goes into the hand-off Liberty and the integration notes.
      - Clock report ``axi_clk`` match at FF, sign-off hold at FF, hand-off
-       check of ``route_tree``
+       check of ``route_tree2``
    * - 15
      - An FF band of 35 +/- 15 ps for the SRAM lead admits 20 ps, where the
        macro hold needs about 42 ps. About 1,650 pins would be up to 10 ps
@@ -595,7 +595,7 @@ in the plan before the flow was changed.
        delay, taking the credit for the common clock path. The SS band stays
        60 +/- 15 ps.
      - Clock report lead per pin group at FF, hold buffers on SRAM inputs,
-       sign-off hold at FF of ``route_tree``
+       sign-off hold at FF of ``route_tree2``
    * - 16
      - A scan hop from an early-branch flop to a main-tree neighbour needs
        the branch lead plus 8 ps, the hold time and the derate, about 45 to
@@ -605,7 +605,7 @@ in the plan before the flow was changed.
        leaves the early branch only at ``scan_out``.
      - Scan order report, hold buffers on scan inputs, sign-off hold in
        shift and functional mode at FF, ``make scan-shift-check`` on
-       ``route_tree``
+       ``route_tree2``
 
 The plan's rule for the clock nets above the leaves, double width and
 double spacing on M5 to M7, is built with double spacing at the default
@@ -670,6 +670,19 @@ Integrity-Tree Drain Buffer", section 16.
    * - Mutants and coverage (``make bench``)
      - Pass on the two-lane RTL, with 26 of 30 mutants over all modules and
        19 of 20 in control logic, 100% of lines and 99.6% of branches.
+   * - Run ``route_tree2`` (``make signoff SIGNOFF_ARGS=--record`` from an
+       empty build folder at df8dc8c), tree stage to detailed routing
+     - The tree stage passes every bound of the clock report (placement
+       estimates): ``clk`` spread 38.2 ps at SS and 32.6 ps at FF, E 37.4 ps
+       and 23.9 ps, SRAM pin-group leads 46.3 to 70.7 ps at SS, ``axi_clk``
+       +3.0 ps at FF, no hold buffer on an SRAM input. Hold buffers 4,748 at
+       the tree stage (3,582 on input ports, 826 on scan inputs, 340 between
+       registers). Global route passed its stop (0 overflow, setup +32.4 ps,
+       hold +0.6 ps, spread 50.2 and 31.2 ps, SRAM leads against the mean
+       53.0 to 73.6 ps at SS). Detailed routing fell only to 344 markers
+       after 15 iterations, nearly all rect-only markers on the double-width
+       M5 clock wires, and the run was stopped there (findings 12 to 16 not
+       yet covered on a final database).
    * - Run ``route_tree`` (``make signoff SIGNOFF_ARGS=--record`` from an
        empty build folder at 3e90f70), tree stage and global route
      - The tree stage spreads the ``clk`` registers over 32.3 ps at SS and
@@ -680,8 +693,8 @@ Integrity-Tree Drain Buffer", section 16.
        to 63.6 ps at SS). Hold buffers 4,646 at the tree stage and 4,723 at
        global route, five of them on SRAM inputs. Three SRAM write-data
        groups lead by 36.6 to 44.0 ps at SS at the tree stage, under the
-       60 +/- 15 ps band (findings 12 and 15). The routed database and the
-       sign-off verdict of the run are not yet recorded.
+       60 +/- 15 ps band (findings 12 and 15). The run was stopped in
+       detailed routing at 1,610 markers after six iterations.
    * - ``make signoff`` on run ``route_one_lane`` (run 4), and the release
        run (``SIGNOFF_ARGS=--release``)
      - SIGNOFF PASS in both runs: 28 checks pass and six have nothing to

@@ -232,9 +232,10 @@ Drain Buffer", section 17.8), and then has the budget from the clock edge at
 its own registers. The Liberty views time every pin against the block's
 clock pin with that insertion included. Release 1.0 has a ``clk`` register
 mean of 458.6 ps at SS and 273.2 ps at FF. The tree of release 1.1 is
-shorter: 435.7 ps at SS and 254.8 ps at FF at the tree stage of run
-``route_tree`` (placement estimates) and 425.9 ps and 241.3 ps on its
-global-route parasitics, the early branch left out. Its hand-off Liberty
+shorter: 438.6 ps at SS and 256.5 ps at FF over every ``clk`` register at
+the tree stage of run ``route_tree2`` (placement estimates), and 428.5 ps
+and 242.6 ps over the registers off the early branch on its global-route
+parasitics. Its hand-off Liberty
 gives the figure of the routed block, and a parent must balance to the
 release it integrates. The block was timed with a ``BUFx2_ASAP7_75t_R``
 driving every input and a 5 fF load on every output, so the parent must
