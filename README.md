@@ -222,7 +222,8 @@ clock report on its database, placement estimates).
 
 The hold buffers are over their target because the drain input register
 stays on the main tree (review finding 12): 3,582 of the 4,748 at the tree
-stage lie on input ports, most of them on `drain_data`. No hold buffer
+stage lie on input ports, 2,294 of them on `drain_data` and 1,017 on
+`node_rsp_data`, whose registers are on the early branch. No hold buffer
 lies on an SRAM input at the tree stage. The earlier run `route_tree`
 (3e90f70) had three SRAM write-data groups under the band and five hold
 buffers on SRAM inputs at the tree stage; it was stopped in detailed
