@@ -4,52 +4,17 @@
 
 read_db $::env(INPUT)
 
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 source flow/clock_lib.tcl
+source flow/one_corner.tcl
 
-# One corner a session, since a second corner loaded beside it mixes the
-# latencies of the two
-set corner $::env(CORNER)
-define_corners $corner
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner $corner $lib
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-# The SPEF is read after the constraints, because a load set later is timed
-# wrongly until then. An estimate stands in only where it is asked for by
-# name, so that a missing SPEF never passes unnoticed.
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  if {![file exists $::env(SPEF)]} {
-    puts "CLOCK FAIL: $::env(SPEF) is missing"
-    exit 1
-  }
-  read_spef $::env(SPEF)
-  set parasitics "from [file tail $::env(SPEF)]"
-} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) in {placement global_routing}} {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -$::env(ESTIMATE)
-  set parasitics "estimated from $::env(ESTIMATE), no SPEF"
-} else {
-  puts "CLOCK FAIL: no SPEF given"
-  exit 1
-}
-
-# Arrivals are late ones at derates of 1, so that the figures compare with
-# the tree's own. The early arrival of a pin lies a few ps before its late
-# one even so, because early paths are loaded with the low end of the pin
+# One corner, the constraints, the SPEF or a named estimate, derates of 1,
+# so that the figures compare with the tree's own. Arrivals are late ones:
+# the early arrival of a pin lies a few ps before its late one even at a
+# derate of 1, because early paths are loaded with the low end of the pin
 # capacitance range that the ASAP7 Liberty gives every cell input.
-foreach side {early late} {
-  set_timing_derate -$side 1.0 -cell_delay
-  set_timing_derate -$side 1.0 -net_delay
-}
+load_one_corner CLOCK
+set corner $::corner
+set parasitics $::parasitics
 
 # ----------------------------------------------------------------------------
 # Arrivals at clock pins

@@ -4,44 +4,13 @@
 
 read_db $::env(INPUT)
 
-source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
+source flow/one_corner.tcl
 
-# One corner a session, as in the clock report
-set corner $::env(CORNER)
-define_corners $corner
-foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
-  read_liberty -corner $corner $lib
-}
-
-set ::clock_tree_built 1
-read_sdc $::env(SDC)
-
-# ----------------------------------------------------------------------------
-# Parasitics
-# ----------------------------------------------------------------------------
-
-if {[info exists ::env(SPEF)] && $::env(SPEF) ne ""} {
-  if {![file exists $::env(SPEF)]} {
-    puts "CLOCK TABLE FAIL: $::env(SPEF) is missing"
-    exit 1
-  }
-  read_spef $::env(SPEF)
-  set parasitics "from [file tail $::env(SPEF)]"
-} elseif {[info exists ::env(ESTIMATE)] && $::env(ESTIMATE) in {placement global_routing}} {
-  source $::env(FLOW_HOME)/platforms/asap7/setRC.tcl
-  set_wire_rc -clock -layer M5
-  estimate_parasitics -$::env(ESTIMATE)
-  set parasitics "estimated from $::env(ESTIMATE), no SPEF"
-} else {
-  puts "CLOCK TABLE FAIL: no SPEF given and no estimate named"
-  exit 1
-}
-
-# Nominal arrivals, as in the clock report
-foreach side {early late} {
-  set_timing_derate -$side 1.0 -cell_delay
-  set_timing_derate -$side 1.0 -net_delay
-}
+# One corner, the constraints, the SPEF or a named estimate, and derates of
+# 1, as in the clock report
+load_one_corner "CLOCK TABLE"
+set corner $::corner
+set parasitics $::parasitics
 sta::worst_slack_cmd max
 
 # The late arrival is taken, as in the clock report. The early one, and so
