@@ -506,7 +506,12 @@ scratch run with that rule (global and detailed routing again on the
 global-route database of ``route_tree2``, four threads) was started to
 check it. At four threads its first pass ended at 38,465 markers, against
 50,556 with the double width; it was then started again at 14 threads
-once ``route_tree2`` was stopped.
+once ``route_tree2`` was stopped, with the same first pass. After the first
+optimization iteration it held 9,928 markers (16,848 with the double
+width), none of them rect-only: 3,909 end-of-line keep-outs, 3,104 shorts
+and 970 spacings, 4,186 on M3, 3,524 on M2 and 236 on M5, the kind that
+1.0's routing cleared by its seventh iteration (``route_one_lane.rst``).
+The trial's later iterations are not recorded here.
 
 7.6 Not done
 ------------
