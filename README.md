@@ -204,8 +204,11 @@ ahead of detailed routing. Its detailed routing was held by rect-only
 markers on the double-width clock wires of M5 (365 markers after 14
 iterations), because the width tables of M5 to M7 hold no double width. The
 flow on main now routes those nets with double spacing at the default
-width (specification, section 17.8), and `route_tree2` can't sign off the
-routing check. Release 1.1 is not cut. The table compares it with 1.0 so far
+width (specification, section 17.8); a trial of that rule on the
+global-route database of `route_tree2` had no rect-only marker after its
+first iteration (`runs/clock_tree.rst`, section 7.5). `route_tree2` can't
+sign off the routing check, and no run of main's flow has reached sign-off.
+Release 1.1 is not cut. The table compares it with 1.0 so far
 (`runs/clock_tree.rst`, section 7; the tree-stage figures are those of the
 clock report on its database, placement estimates).
 
