@@ -516,15 +516,20 @@ The trial's later iterations are not recorded here.
 7.6 Not done
 ------------
 
-- ``route_tree`` had not finished detailed routing when this record was
-  written (1,610 markers after the sixth optimization iteration). Its
-  ECO, final database, hand-off views, sign-off verdict, power and area
-  on the final database are not recorded.
+- No run of main's flow (default-width clock rule) has been made. Neither
+  ``route_tree`` (stopped in detailed routing at 1,610 markers) nor
+  ``route_tree2`` (stopped at 344) has an ECO, final database, hand-off
+  views, sign-off verdict, power or final area.
 - The branch balance on global-route parasitics was written and taken out:
   resizing cells after global routing stopped the stage with EST-0104 (an
   inconsistent parasitics state), also when the design was legalized and
   routed again before the next estimate.
-- The hold buffers stay over 4,000 (4,723 at global route). The drain input
-  register, which stays on the main tree, accounts for about 2,240.
+- The hold buffers stay over 4,000 (4,748 at the tree stage of
+  ``route_tree2``). The drain input register, which stays on the main tree,
+  accounts for 2,294 on ``drain_data``, and the early branch still takes
+  1,017 on ``node_rsp_data``. The other remedy of review finding 12, which
+  moves the line SRAMs' address and enable registers onto the early branch
+  with the drain input register, was not tried.
 - The clock-gate clones add about 245 um2, so the standard-cell area at
-  global route (10,883.4 um2) lies above that of 1.0 (10,754.6 um2).
+  global route (10,893.7 um2 in ``route_tree2``) lies above that of 1.0
+  (10,754.6 um2).
