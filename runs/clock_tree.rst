@@ -511,7 +511,19 @@ optimization iteration it held 9,928 markers (16,848 with the double
 width), none of them rect-only: 3,909 end-of-line keep-outs, 3,104 shorts
 and 970 spacings, 4,186 on M3, 3,524 on M2 and 236 on M5, the kind that
 1.0's routing cleared by its seventh iteration (``route_one_lane.rst``).
-The trial's later iterations are not recorded here.
+The trial then routed to no marker after the eighth iteration, in 1 h
+6 min of detailed routing at 14 threads:
+
+=================  ======  =====  =====  ===  ==  ==  ==  ==  ==
+Iteration          0       1      2      3    4   5   6   7   8
+=================  ======  =====  =====  ===  ==  ==  ==  ==  ==
+Default width      38,465  9,928  7,781  424  17  15  12  12  0
+=================  ======  =====  =====  ===  ==  ==  ==  ==  ==
+
+The last 12 markers were seven shorts to the supply rails on M3, one
+spacing to the ``u_tag0`` blockage on M4 and four end-of-line markers on
+M2. The trial's database was not timed and runs no further stage, so the
+clock figures of the default-width rule are those of the next full run.
 
 7.6 Not done
 ------------
