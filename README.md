@@ -205,8 +205,8 @@ markers on the double-width clock wires of M5 (365 markers after 14
 iterations), because the width tables of M5 to M7 hold no double width. The
 flow on main now routes those nets with double spacing at the default
 width (specification, section 17.8); a trial of that rule on the
-global-route database of `route_tree2` had no rect-only marker after its
-first iteration (`runs/clock_tree.rst`, section 7.5). `route_tree2` can't
+global-route database of `route_tree2` routed to no marker after eight
+iterations (`runs/clock_tree.rst`, section 7.5). `route_tree2` can't
 sign off the routing check, and no run of main's flow has reached sign-off.
 Release 1.1 is not cut. The table compares it with 1.0 so far
 (`runs/clock_tree.rst`, section 7; the tree-stage figures are those of the
