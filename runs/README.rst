@@ -43,6 +43,7 @@ route_tree         global route  +21.5      0         +7.6   0            n/a   
 route_tree2        placement     +76.3      0         +18.4  n/a          n/a      10,003.0  68,596     0
 route_tree2        clock tree    +51.1      0         +3.8   n/a          n/a      10,862.0  76,307     4,748
 route_tree2        global route  +32.4      0         +0.6   0            n/a      10,893.7  76,545     n/a
+route_rule         global route  +25.0      0         +7.7   0            n/a      10,899.5  76,624     n/a
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -61,11 +62,16 @@ route_tree         clock tree    32.3       29.3
 route_tree         global route  40.7       22.4
 route_tree2        clock tree    38.2       32.6
 route_tree2        global route  50.2       31.2
+route_rule         global route  43.3       35.4
 =================  ============  =========  =========
 
 ``route_tree2`` is the full flow from an empty build folder at df8dc8c,
 whose tree stage adds the SRAM delay stages and the per-group clamp of the
 SRAM target (``clock_tree.rst``, section 7.4) to that of ``route_tree``.
+It was stopped in detailed routing at 344 markers (section 7.5 there).
+``route_rule`` is main's flow at d3ca14b, with the default-width clock
+rule, from the tree stage to global routing on a copy of ``route_tree2``'s
+placement; its tree stage equals ``route_tree2``'s.
 
 The ECO rows give the slack of the full sign-off run on the final
 database, the worst over SS, TT and FF. Run 1 repaired timing only. Run 2

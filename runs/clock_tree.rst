@@ -524,9 +524,9 @@ The last 12 markers were seven shorts to the supply rails on M3, one
 spacing to the ``u_tag0`` blockage on M4 and four end-of-line markers on
 M2. The trial's database was not timed and ran no further stage.
 
-Main's flow at d3ca14b was then run from the tree stage to global routing
-on a copy of ``route_tree2``'s placement (a scratch build, not a sign-off
-run). The tree stage came out identical to ``route_tree2``'s, since the
+Main's flow at d3ca14b (run ``route_rule``) was then run from the tree
+stage to global routing on a copy of ``route_tree2``'s placement (a
+scratch build, not a sign-off run). The tree stage came out identical to ``route_tree2``'s, since the
 placement estimates do not see the rule's width. On global-route
 parasitics the narrower wires lengthen the tree, and the stop ahead of
 detailed routing passed:
@@ -534,7 +534,7 @@ detailed routing passed:
 ================================  ================  ================
 Global route                      double width      default width
 ================================  ================  ================
-Setup, hold (ps)                  +32.4, +0.6       +26.2, +7.7
+Setup, hold (ps)                  +32.4, +0.6       +25.0, +7.7
 ``clk`` mean at SS / FF (ps)      428.5 / 242.6     444.8 / 260.0
 ``clk`` spread at SS / FF (ps)    50.2 / 31.2       43.3 / 35.4
 SRAM lead against the mean (ps)   53.0 to 73.6      55.8 to 68.9
