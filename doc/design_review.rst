@@ -683,6 +683,13 @@ Integrity-Tree Drain Buffer", section 16.
        after 15 iterations, nearly all rect-only markers on the double-width
        M5 clock wires, and the run was stopped there (findings 12 to 16 not
        yet covered on a final database).
+   * - Run ``route_rule`` (main's flow at d3ca14b, default-width clock
+       rule, tree stage to global route on ``route_tree2``'s placement)
+     - Tree stage identical to ``route_tree2``'s. Global route passed its
+       stop: 0 overflow, setup +25.0 ps, hold +7.7 ps, spread 43.3 ps at SS
+       and 35.4 ps at FF, SRAM leads against the mean 55.8 to 68.9 ps. A
+       separate trial of the rule on ``route_tree2``'s global-route database
+       routed to no marker after eight iterations.
    * - Run ``route_tree`` (``make signoff SIGNOFF_ARGS=--record`` from an
        empty build folder at 3e90f70), tree stage and global route
      - The tree stage spreads the ``clk`` registers over 32.3 ps at SS and

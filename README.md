@@ -206,8 +206,11 @@ iterations), because the width tables of M5 to M7 hold no double width. The
 flow on main now routes those nets with double spacing at the default
 width (specification, section 17.8); a trial of that rule on the
 global-route database of `route_tree2` routed to no marker after eight
-iterations (`runs/clock_tree.rst`, section 7.5). `route_tree2` can't
-sign off the routing check, and no run of main's flow has reached sign-off.
+iterations (`runs/clock_tree.rst`, section 7.5), and main's flow from the
+tree stage to global routing on `route_tree2`'s placement (run
+`route_rule`) passed the stop ahead of detailed routing with a spread of
+43.3 ps at SS and 35.4 ps at FF. `route_tree2` can't sign off the routing
+check, and no run of main's flow has reached sign-off.
 Release 1.1 is not cut. The table compares it with 1.0 so far
 (`runs/clock_tree.rst`, section 7; the tree-stage figures are those of the
 clock report on its database, placement estimates).
