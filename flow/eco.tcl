@@ -242,13 +242,16 @@ if {$violated && $::env(ECO_REPAIR)} {
   }
   puts "eco: [dict size $pending] signal nets without wires before detailed route"
 
-  # The router can stop with DRT-1231 on a pin of a net that was not touched.
-  # The wires of the nets named are then destroyed, and the route is run once
-  # more.
+  # The router can stop with DRT-1231 on a pin of a net that was not touched,
+  # at any of its iterations. The wires of the nets named are then destroyed,
+  # and the route is run again, up to ROUTE_RETRIES more times. A stop on a
+  # pin whose net has no wire left ends the stage.
   set drc_report $::env(REPORT_DIR)/eco_drc.rpt
   file delete $drc_report
   set route_args [list -output_drc $drc_report -droute_end_iter $::env(END_ITERATION) -verbose 1]
-  if {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+  set attempt 0
+  while {[catch {tee -variable route_log [list detailed_route {*}$route_args]} message]} {
+    incr attempt
     set retry 0
     foreach {match pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have} $route_log] {
       set iterm [$block findITerm $pin]
@@ -258,11 +261,10 @@ if {$violated && $::env(ECO_REPAIR)} {
         incr retry
       }
     }
-    if {!$retry} {
+    if {!$retry || $attempt > $::env(ROUTE_RETRIES)} {
       error $message
     }
-    puts "eco: $retry more wires destroyed after DRT-1231"
-    detailed_route {*}$route_args
+    puts "eco: route attempt $attempt stopped with DRT-1231, $retry more wires destroyed"
   }
 
   set routed 0

@@ -21,6 +21,8 @@ THREADS         := 4
 # fixed thread count, so the count is part of the stage's stamp.
 ROUTE_THREADS   := 12
 ROUTE_END_ITERATION := 20
+# Detailed routes again after the ECO that stop with DRT-1231 (flow/eco.tcl)
+ECO_ROUTE_RETRIES := 6
 PYTHON          := python3
 OPENROAD        := openroad -no_init -exit -threads $(THREADS)
 OPENROAD_PY     := openroad -no_init -exit -threads $(THREADS) -python
@@ -374,14 +376,14 @@ $(BUILD)/eco/5_3_fill_%.spef: $(BUILD)/5_3_fill.odb
 	$(OPENROAD) flow/extract.tcl > $(LOGS)/eco_extract_$*.log 2>&1 || (tail -20 $(LOGS)/eco_extract_$*.log; exit 1)
 
 $(STAMPS)/eco.sha: $(BUILD)/5_3_fill.odb $(ECO_SPEFS) FORCE
-	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
+	@$(call stamp,$@,flow/eco.tcl $(STAGE_INPUTS) $(BUILD)/5_3_fill.odb $(ECO_SPEFS),$(REPAIR_SETTINGS) $(ECO_REPAIR) $(ECO_CORNERS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION) retries=$(ECO_ROUTE_RETRIES))
 
 $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	@echo "eco: $@"
 	@$(STAGE_ENV) CORNERS="$(ECO_CORNERS)" TYPICAL_LIBS="$(TYPICAL_LIBS)" \
 	INPUT=$(BUILD)/5_3_fill.odb RESULT=$@ STAGE=eco SPEF="$(ECO_SPEFS)" ECO_REPAIR=$(ECO_REPAIR) \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) \
-	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) \
+	FILL_CELLS="$(FILL_CELLS)" END_ITERATION=$(ROUTE_END_ITERATION) ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) \
 	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco.tcl > $(LOGS)/eco.log 2>&1 || (tail -20 $(LOGS)/eco.log; exit 1)
 	@grep '^eco:' $(LOGS)/eco.log
 	@cat $(REPORTS)/eco_summary.txt
