@@ -44,6 +44,10 @@ route_tree2        placement     +76.3      0         +18.4  n/a          n/a   
 route_tree2        clock tree    +51.1      0         +3.8   n/a          n/a      10,862.0  76,307     4,748
 route_tree2        global route  +32.4      0         +0.6   0            n/a      10,893.7  76,545     n/a
 route_rule         global route  +25.0      0         +7.7   0            n/a      10,899.5  76,624     n/a
+route_release      placement     +76.3      0         +18.4  n/a          n/a      10,003.0  68,596     0
+route_release      clock tree    +51.1      0         +3.8   n/a          n/a      10,862.0  76,307     4,748
+route_release      global route  +25.0      0         +7.7   0            n/a      10,899.5  76,624     4,930
+route_release      routed        -5.8       n/a       +4.0   0            0        10,899.5  76,624     4,930
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -63,6 +67,8 @@ route_tree         global route  40.7       22.4
 route_tree2        clock tree    38.2       32.6
 route_tree2        global route  50.2       31.2
 route_rule         global route  43.3       35.4
+route_release      clock tree    38.2       32.6
+route_release      global route  43.3       35.4
 =================  ============  =========  =========
 
 ``route_tree2`` is the full flow from an empty build folder at df8dc8c,
@@ -72,6 +78,15 @@ It was stopped in detailed routing at 344 markers (section 7.5 there).
 ``route_rule`` is main's flow at d3ca14b, with the default-width clock
 rule, from the tree stage to global routing on a copy of ``route_tree2``'s
 placement; its tree stage equals ``route_tree2``'s.
+
+``route_release`` is ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder at a950aa6, with the checkout untouched. Its stages up to
+global routing give the figures of ``route_tree2`` (tree stage) and
+``route_rule`` (global route), as the flow repeats at a fixed thread count.
+Detailed routing reached no marker after its eighth pass. The routed row
+gives the slack that the ECO stage reads from the extracted wires at SS,
+TT and FF before any repair. The ECO stage then stopped with DRT-1231 in
+its second detailed route (``clock_tree.rst``, section 7.6).
 
 The ECO rows give the slack of the full sign-off run on the final
 database, the worst over SS, TT and FF. Run 1 repaired timing only. Run 2

@@ -545,7 +545,86 @@ Standard-cell area (um2)          10,893.7          10,899.5
 The FF spread lies 4.6 ps inside its 40 ps bound, the closest of the
 figures to its limit.
 
-7.6 Not done
+7.6 Run route_release
+---------------------
+
+``route_release`` is ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder at a950aa6, with the checkout untouched (started 10:02,
+synthesis to global route in 46 minutes). Its tree stage and global route
+gave the figures of ``route_tree2``'s tree stage and of ``route_rule``
+above, digit for digit. Hold buffers by cause, from
+``flow/hold_buffers.py``:
+
+=================================  =======  ========
+Cause                              4_cts    5_1_grt
+=================================  =======  ========
+Input port to port register        3,582    3,599
+Scan input between neighbours      826      920
+Register to register               340      411
+Register to SRAM input             0        0
+Total                              4,748    4,930
+=================================  =======  ========
+
+Detailed routing at 12 threads reached no marker after its eighth pass,
+in 1 h 10 min (pin access 3 min 45 s):
+
+=========  ======  =====  =====  ===  ==  ==  ==  ==
+Iteration  0       1      2      3    4   5   6   7
+=========  ======  =====  =====  ===  ==  ==  ==  ==
+Markers    38,121  9,150  7,568  417  42  6   6   0
+=========  ======  =====  =====  ===  ==  ==  ==  ==
+
+On the wires extracted from the routed database the ECO stage read setup
+-5.8 ps at SS (+195.6 ps at TT, +276.5 ps at FF) and hold +10.6, +8.9 and
++4.0 ps, and 962 pins over the slew margin. It added 109 cells (two
+``scan_out`` port buffers, the rest setup and hold repair) and routed the
+215 nets without wires again. The first detailed route stopped with
+DRT-1231 (no access point) on ``entry_leaf[562]_reg/SI``, a pin of a net
+that the ECO had not touched; the stage destroyed that net's wires and
+routed once more, as it was written to, and the second route stopped in
+its third pass with DRT-1231 on ``line_data[178]_reg/SE``. The stage
+failed, and with it the run, after 2 h 45 min.
+
+Why the router lost the access points of those two pins was not traced;
+the failed stage wrote no database to look at. The ECO stage now routes again after each such stop, up to six times,
+each time without the wires of the nets named, and fails on a pin whose
+net has no wire left (90cfe3e). No stage before the ECO changed, so a
+run at 90cfe3e repeats every stage of ``route_release`` up to the ECO.
+
+7.7 What holds the hold buffers over 4,000
+------------------------------------------
+
+The balanced tree removed nearly all the register-to-register buffers
+(2,775 at 1.0's tree stage, 340 at ``route_release``'s), and the scan order
+by clock gate keeps the scan share under 1,000. What is left over the
+4,000 target lies on two input buses, 2,294 buffers on ``drain_data`` and
+1,017 on ``node_rsp_data`` at the tree stage of ``route_tree2`` (the same
+database as ``route_release``'s). The figures below are taken from the
+clock report at the tree stage; no run tried to move them.
+
+- The 512 ``drain_data`` paths end on the drain input register (553
+  registers, main tree). Their minimum input delay is 0 against the
+  register mean, so at FF each path must cover the hold time, 8 ps of
+  uncertainty and the 0.95 and 1.05 derates on the whole insertion, about
+  26 ps of 260 ps at global route: four or five RVT buffers a path.
+- Moving the drain input register onto the early branch would take about
+  E (24 ps at FF) off each path, but that register launches into the write
+  data of the two line SRAMs, whose address and enables come from 151
+  ungated registers and the 32 entry address gates on the main tree. One
+  clock pin leads two groups E apart by 45 to 75 ps at SS only if E is at
+  most 30 ps; E is 37.4 ps. The address registers would have to join the
+  branch too, and every path from them into the main tree would then need
+  E more hold (review finding 12). The flow hangs whole clock gates on the
+  branch, and ungated registers share leaf buffers, so this needs a branch
+  for a chosen set of ungated registers, which was not written.
+- The ``node_rsp_data`` registers are on the early branch already. A larger
+  E would take buffers off their paths, but the same registers write the
+  counter-cache data SRAMs, whose address registers are on the main tree:
+  for ``u_data_low0`` the two groups lie 23.2 ps apart at SS, which leaves
+  one clock pin a window of 6.8 ps in the band. E can grow by no more than
+  that window.
+
+7.7 Not done
 ------------
 
 - No run of main's flow (default-width clock rule) has been made. Neither
