@@ -388,8 +388,20 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	@grep '^eco:' $(LOGS)/eco.log
 	@cat $(REPORTS)/eco_summary.txt
 
+$(STAMPS)/eco_route.sha: $(BUILD)/6_eco.odb FORCE
+	@$(call stamp,$@,flow/eco_route.tcl $(BUILD)/6_eco.odb $(REPORTS)/eco_drc.rpt,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
+
+# Markers that the ECO stage's router left are routed again in a new session
+$(BUILD)/6_eco_route.odb: $(STAMPS)/eco_route.sha
+	@echo "eco route: $@"
+	@INPUT=$(BUILD)/6_eco.odb RESULT=$@ ECO_DRC=$(REPORTS)/eco_drc.rpt REPORT_DIR=$(REPORTS) \
+	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) END_ITERATION=$(ROUTE_END_ITERATION) \
+	FILL_CELLS="$(FILL_CELLS)" \
+	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 || (tail -20 $(LOGS)/eco_route.log; exit 1)
+	@grep '^eco_route:' $(LOGS)/eco_route.log
+
 .PHONY: eco
-eco: $(BUILD)/6_eco.odb
+eco: $(BUILD)/6_eco_route.odb
 
 # ----------------------------------------------------------------------------
 # Final database and GDS
@@ -400,12 +412,12 @@ GDS_FILES       := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
                    $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
 KLAYOUT_TECH    := $(BUILD)/klayout.lyt
 
-$(STAMPS)/final.sha: $(BUILD)/6_eco.odb FORCE
-	@$(call stamp,$@,flow/final.tcl flow/place_image.py $(BUILD)/6_eco.odb,)
+$(STAMPS)/final.sha: $(BUILD)/6_eco_route.odb FORCE
+	@$(call stamp,$@,flow/final.tcl flow/place_image.py $(BUILD)/6_eco_route.odb,)
 
 $(BUILD)/final.odb $(BUILD)/final.def $(BUILD)/final.v &: $(STAMPS)/final.sha
 	@echo "final: $(BUILD)/final.odb"
-	@INPUT=$(BUILD)/6_eco.odb RESULT=$(BUILD)/final.odb RESULT_DEF=$(BUILD)/final.def \
+	@INPUT=$(BUILD)/6_eco_route.odb RESULT=$(BUILD)/final.odb RESULT_DEF=$(BUILD)/final.def \
 	RESULT_VERILOG=$(BUILD)/final.v \
 	$(OPENROAD) flow/final.tcl > $(LOGS)/final.log 2>&1 || (tail -20 $(LOGS)/final.log; exit 1)
 	@INPUT=$(BUILD)/final.odb IMAGE=$(REPORTS)/layout.png WIRES=1 \
