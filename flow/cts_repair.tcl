@@ -26,7 +26,7 @@ report_tns
 # Repair
 # ----------------------------------------------------------------------------
 
-repair_design
+repair_slew
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 
 repair_hold $::env(HOLD_MARGIN_PS)

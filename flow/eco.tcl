@@ -172,7 +172,7 @@ if {$violated && $::env(ECO_REPAIR)} {
   est::set_parasitics_src placement
 
   if {$slew > 0 || $capacitance > 0} {
-    repair_design
+    repair_slew
   }
   if {$setup < 0} {
     repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS)

@@ -53,7 +53,7 @@ report_worst_slack -min
 
 global_route -start_incremental
 
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_slew -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_hold $::env(HOLD_MARGIN_PS)
 global_connect
@@ -99,6 +99,17 @@ foreach pin [all_registers -clock_pins] {
 puts $report [format "clock slew at SS at most %.1f ps, bound %s ps" $worst_slew $::env(CLOCK_SLEW_LIMIT_PS)]
 if {$worst_slew > $::env(CLOCK_SLEW_LIMIT_PS)} {
   lappend misses "clock slew [format %.1f $worst_slew] ps"
+}
+
+# Pins over the Liberty slew and capacitance limits, counted with scan_en
+# free, since sign-off times both modes
+unset_case_analysis [get_ports scan_en]
+set slew_pins [sta::max_slew_violation_count]
+set capacitance_pins [sta::max_capacitance_violation_count]
+set_case_analysis 0 [get_ports scan_en]
+puts $report "pins over the slew limit $slew_pins, over the capacitance limit $capacitance_pins"
+if {$slew_pins > 0 || $capacitance_pins > 0} {
+  lappend misses "$slew_pins pins over the slew limit, $capacitance_pins over the capacitance limit"
 }
 
 nominal_derates
