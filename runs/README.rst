@@ -48,6 +48,9 @@ route_release      placement     +76.3      0         +18.4  n/a          n/a   
 route_release      clock tree    +51.1      0         +3.8   n/a          n/a      10,862.0  76,307     4,748
 route_release      global route  +25.0      0         +7.7   0            n/a      10,899.5  76,624     4,930
 route_release      routed        -5.8       n/a       +4.0   0            0        10,899.5  76,624     4,930
+route_release      ECO           +14.9      0         +9.7   0            147      10,746.0  76,733     5,026
+route_fix          clock tree    +51.1      0         +3.8   n/a          n/a      10,865.7  76,318     4,748
+route_fix          global route  +27.6      0         +7.8   0            n/a      10,924.4  76,865     n/a
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -69,6 +72,8 @@ route_tree2        global route  50.2       31.2
 route_rule         global route  43.3       35.4
 route_release      clock tree    38.2       32.6
 route_release      global route  43.3       35.4
+route_release      final         54.8       42.1
+route_fix          global route  40.0       37.7
 =================  ============  =========  =========
 
 ``route_tree2`` is the full flow from an empty build folder at df8dc8c,
@@ -86,7 +91,17 @@ global routing give the figures of ``route_tree2`` (tree stage) and
 Detailed routing reached no marker after its eighth pass. The routed row
 gives the slack that the ECO stage reads from the extracted wires at SS,
 TT and FF before any repair. The ECO stage then stopped with DRT-1231 in
-its second detailed route (``clock_tree.rst``, section 7.6).
+its second detailed route (``clock_tree.rst``, section 7.6). The run was
+then resumed in the same build folder at 90cfe3e, whose ECO stage routes
+again after each such stop; every stage before the ECO was kept. The ECO
+row gives the sign-off run's slack (worst over SS, TT and FF) and area on
+that final database, which kept 147 markers of the ECO's route. Its
+sign-off ended in SIGNOFF FAIL on slew alone, and its clock report failed
+(section 7.6 there). Instances are those of the cell audit plus the taps.
+
+``route_fix`` is the flow at 1c73335, which repairs slew with ``scan_en``
+free, from the tree stage's timing repair to global routing, on a copy of
+``route_release``'s tree-stage databases (``4_1_cts.odb`` kept).
 
 The ECO rows give the slack of the full sign-off run on the final
 database, the worst over SS, TT and FF. Run 1 repaired timing only. Run 2

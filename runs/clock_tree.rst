@@ -591,15 +591,91 @@ each time without the wires of the nets named, and fails on a pin whose
 net has no wire left (90cfe3e). No stage before the ECO changed, so a
 run at 90cfe3e repeats every stage of ``route_release`` up to the ECO.
 
+The run was then resumed in the same build folder with the checkout at
+90cfe3e (``make signoff SIGNOFF_ARGS=--record``), which ran the ECO stage
+and everything after it again. That database is not a release candidate,
+since the checkout moved before the ECO stage. Its ECO stopped twice on
+DRT-1231 (the same two pins) and routed on the third attempt, but the
+router then left 147 markers that it no longer worked on: from its fifth
+pass to its twentieth, each pass took no time and left the count at 147
+(79 shorts, 45 end-of-line keep-outs, 11 spacings). A copy of the ECO's
+database routed again by a router in a new session (six threads, fill
+taken out) reached no marker in one pass, and the flow now does so in a
+stage of its own (``flow/eco_route.tcl``, d5072dd). That stage, run in the
+flow at 12 threads on a copy of the build folder, also left no marker.
+
+The sign-off run on the final database ended in SIGNOFF FAIL: 27 checks
+pass and ``electrical`` fails on slew, 951 pins over the limit at SS (899
+at TT, 896 at FF), nearly all the test-enable pins of the clock-gate
+clones, the worst at 1.35 ns against 0.32 ns. The routing, DRC and LVS
+checks pass on that database despite the 147 markers. Setup is met by
+14.9 ps and hold by 9.7 ps at every corner and in both modes.
+
+The clones join the scan-enable nets that the placement stage buffered,
+and every later slew repair ran under the mode's case analysis, with
+``scan_en`` constant, where ``repair_design`` passes those nets over; the
+ECO stage counted 962 pins over the limit before its repair and 951 after
+it. From 1c73335 on, every slew repair frees ``scan_en`` first, as the
+placement stage does, and global routing stops the flow while a pin is over
+the slew or capacitance limit. Run ``route_fix`` (that flow from the tree
+stage's timing repair to global routing, on a copy of ``route_release``'s
+tree-stage databases) leaves no pin over either limit at global route; the
+repair added 11 cells (3.7 um2) at the tree stage.
+
+The own clock report on the final database (extracted wires) fails:
+
+=================================  ==============  ==============  ==============
+Figure                             Tree stage      Global route    Final
+=================================  ==============  ==============  ==============
+``clk`` mean, SS / FF (ps)         438.6 / 256.5   444.8 / 260.0   420.3 / 246.1
+``clk`` spread, SS / FF (ps)       38.2 / 32.6     43.3 / 35.4     54.8 / 42.1
+E, SS / FF (ps)                    37.4 / 23.9     not taken       36.8 / 24.1
+Other port registers, SS / FF      +0.8 / -3.9     not taken       +4.5 / -1.6
+``axi_clk`` minus ``clk``, FF      +3.0            not taken       +2.6
+Pin-group leads at SS (ps)         46.3 to 70.7    not taken       41.4 to 70.5
+=================================  ==============  ==============  ==============
+
+The FF spread misses its 40 ps bound by 2.1 ps, and the four counter-cache
+data SRAMs' write-data groups lead by 41.4 to 44.4 ps at SS, under the
+45 ps edge of the band. The tree's spread grew by 16.6 ps at SS and 9.5 ps
+at FF from the tree stage to the extracted wires, and by 11.5 and 6.7 ps
+from global route, so neither stage's estimate leaves room for the gap
+that extraction adds. ``route_fix`` reads 40.0 and 37.7 ps at global route,
+which the same gap would take over both bounds. From the tree stage to the
+final database, at SS, the register mean came 18.3 ps earlier, the
+counter-cache write-data groups 18.1 to 18.4 ps and their address groups
+13.8 ps, but the counter-cache SRAM clock pins only 12.6 to 13.3 ps: the
+extracted wires speed the register tree more than the SRAM branches, whose
+delay stages drive short wires.
+
+Other figures of the final database, against 1.0's:
+
+=================================  ==============  ==============
+Figure                             1.0             ``route_release``
+=================================  ==============  ==============
+Power at TT, sustained workload    52.6 mW         54.4 mW
+Of which clock network             3.6 mW          5.4 mW
+Standard-cell area                 10,786.9 um2    10,746.0 um2
+Instances, taps included           78,829          76,733
+Hold buffers                       8,554           5,026
+Clock edits after routing          three passes    none
+=================================  ==============  ==============
+
+The hold buffers on the final database are 3,615 on input ports, 986 on
+scan inputs and 425 between registers, none on an SRAM input. The power
+rose by the clock network's 1.7 mW: the tree drives 1,009 clock gates
+where 1.0 drove 76.
+
 7.7 What holds the hold buffers over 4,000
 ------------------------------------------
 
 The balanced tree removed nearly all the register-to-register buffers
-(2,775 at 1.0's tree stage, 340 at ``route_release``'s), and the scan order
-by clock gate keeps the scan share under 1,000. What is left over the
-4,000 target lies on two input buses, 2,294 buffers on ``drain_data`` and
-1,017 on ``node_rsp_data`` at the tree stage of ``route_tree2`` (the same
-database as ``route_release``'s). The figures below are taken from the
+(2,775 at 1.0's tree stage, 340 at ``route_release``'s, 425 on its final
+database), and the scan order by clock gate keeps the scan share under
+1,000. The final database holds 5,026, 3,615 of them on input ports. What
+is left over the 4,000 target lies on two input buses, 2,294 buffers on
+``drain_data`` and 1,017 on ``node_rsp_data`` at the tree stage of
+``route_tree2`` (the same database as ``route_release``'s). The figures below are taken from the
 clock report at the tree stage; no run tried to move them.
 
 - The 512 ``drain_data`` paths end on the drain input register (553
@@ -624,23 +700,28 @@ clock report at the tree stage; no run tried to move them.
   one clock pin a window of 6.8 ps in the band. E can grow by no more than
   that window.
 
-7.7 Not done
+7.8 Not done
 ------------
 
-- No run of main's flow (default-width clock rule) has been made. Neither
-  ``route_tree`` (stopped in detailed routing at 1,610 markers) nor
-  ``route_tree2`` (stopped at 344) has an ECO, final database, hand-off
-  views, sign-off verdict, power or final area.
+- No run of the flow has been made from an empty build folder at one
+  commit through sign-off with the ECO route stage and the slew repair of
+  ``scan_en``. ``route_release``'s stages before the ECO ran at a950aa6,
+  its ECO and sign-off at 90cfe3e, and ``route_fix`` stopped after global
+  routing.
+- The clock report's FF spread bound and the SS band of four SRAM pin
+  groups fail on extracted wires (section 7.6). The tree stage and the stop
+  after global routing judge the tree on estimates that read 9.5 to
+  16.6 ps less spread than extraction, and they take no margin for that
+  gap yet.
 - The branch balance on global-route parasitics was written and taken out:
   resizing cells after global routing stopped the stage with EST-0104 (an
   inconsistent parasitics state), also when the design was legalized and
   routed again before the next estimate.
-- The hold buffers stay over 4,000 (4,748 at the tree stage of
-  ``route_tree2``). The drain input register, which stays on the main tree,
-  accounts for 2,294 on ``drain_data``, and the early branch still takes
-  1,017 on ``node_rsp_data``. The other remedy of review finding 12, which
-  moves the line SRAMs' address and enable registers onto the early branch
-  with the drain input register, was not tried.
-- The clock-gate clones add about 245 um2, so the standard-cell area at
-  global route (10,893.7 um2 in ``route_tree2``) lies above that of 1.0
-  (10,754.6 um2).
+- The hold buffers stay over 4,000: 5,026 on ``route_release``'s final
+  database (section 7.7). The other remedy of review finding 12 was not
+  tried.
+- Power at TT is 1.7 mW above 1.0's, all of it in the clock network.
+- Repeated helper code (``pin_arrival`` and ``gated_registers`` in
+  ``cts.tcl`` and ``eco.tcl``, corner loading in ``eco.tcl`` and
+  ``load.tcl``, ``remove_unloaded`` in ``scan.py`` and ``scan_order.py``) is
+  not folded.
