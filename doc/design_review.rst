@@ -566,7 +566,10 @@ in the plan before the flow was changed.
        pin group, and the hold that the branch moves inward counts in the
        hold buffers by cause.
      - Clock report (lead per pin group at SS and FF), sign-off hold at FF,
-       hold buffers by cause on the final database of ``route_tree2``
+       hold buffers by cause on the final database of ``route_release``
+       (clock report passes the line SRAMs' groups at SS, 57.6 to 66.2 ps;
+       no hold buffer on an SRAM input; sign-off hold +9.7 ps; 5,026 hold
+       buffers, 3,615 on ports)
    * - 13
      - FF cell delays run at about 0.57 of SS and wire delays do not, so a
        tree at 60 ps at SS lands at about 37.6 ps at FF, over a 35 ps bound.
@@ -574,8 +577,10 @@ in the plan before the flow was changed.
      - The tree is balanced and measured at both corners, at the tree stage
        and after global routing, and the FF bound is 40 ps. Global routing
        stops the flow ahead of detailed routing when either bound is missed.
-     - Tree stage and global-route reports of ``route_tree2``, clock report
-       on the final database
+     - Tree stage and global-route reports of ``route_tree2`` and
+       ``route_release``, clock report on ``route_release``'s final
+       database: 54.8 ps at SS passes, 42.1 ps at FF fails the 40 ps bound
+       (listed as missed)
    * - 14
      - A lower ``clk`` insertion alone leaves ``axi_clk`` late, and each bit
        from ``clk`` to ``axi_clk`` then needs about 57 ps of hold.
@@ -584,7 +589,8 @@ in the plan before the flow was changed.
        until its mean meets the ``clk`` mean at FF within 5 ps. The new
        insertion goes into the hand-off Liberty and the integration notes.
      - Clock report ``axi_clk`` match at FF, sign-off hold at FF, hand-off
-       check of ``route_tree2``
+       check of ``route_release`` (``axi_clk`` +2.6 ps at FF, hold met at
+       FF; the hand-off check of that run is not recorded)
    * - 15
      - An FF band of 35 +/- 15 ps for the SRAM lead admits 20 ps, where the
        macro hold needs about 42 ps. About 1,650 pins would be up to 10 ps
@@ -595,7 +601,9 @@ in the plan before the flow was changed.
        delay, taking the credit for the common clock path. The SS band stays
        60 +/- 15 ps.
      - Clock report lead per pin group at FF, hold buffers on SRAM inputs,
-       sign-off hold at FF of ``route_tree2``
+       sign-off hold at FF of ``route_release``: no hold buffer on an SRAM
+       input, hold met, and the four counter-cache write-data groups
+       41.4 to 44.4 ps at SS, under the band (listed as missed)
    * - 16
      - A scan hop from an early-branch flop to a main-tree neighbour needs
        the branch lead plus 8 ps, the hold time and the derate, about 45 to

@@ -840,6 +840,14 @@ buffers are 11.7% of the instances without taps and fill: 3,890 between
 registers, 3,450 on port inputs, 1,178 on scan inputs and 36 on SRAM
 inputs.
 
+The block of release 1.1's first sign-off run, ``route_release`` (section
+17.8), holds 76,733 routed instances with taps: 71,166 cells with a
+function and 5,567 taps. The tree stage adds 933 clock-gate clones to the
+RTL's 76 gates. Its 5,026 hold buffers are 7.1% of the instances without
+taps and fill (3,615 on port inputs, 986 on scan inputs, 425 between
+registers, none on an SRAM input), its standard cells cover 10,746.0 um2,
+and 6 cells are SLVT (0.01%). That run did not sign off.
+
 17.2 Outline
 ------------
 
@@ -1201,8 +1209,15 @@ parasitics and leaves it as built: resizing tree buffers on global-route
 parasitics stopped the stage with EST-0104 (run record "Clock tree: clk
 spread and hold buffers, 1.0 and 1.1", section 7.5). It stops the flow
 ahead of detailed routing unless the spread, the SRAM lead and the clock
-slew meet the bounds of the clock report and setup and hold lie within
-20 ps and 10 ps of being met.
+slew meet the bounds of the clock report, setup and hold lie within
+20 ps and 10 ps of being met, and no pin is over the Liberty slew or
+capacitance limit with ``scan_en`` free. Every slew repair after placement
+frees ``scan_en`` of the mode's case analysis, as placement does, since
+under it the scan-enable nets are constant and the repair passes them
+over; the clock-gate clones add about 930 test-enable pins to those nets,
+and run ``route_release`` kept 951 pins over the slew limit on its final
+database (run record "Clock tree: clk spread and hold buffers, 1.0 and
+1.1", section 7.6).
 
 The fill buffer's clock gate (``u_node_port.u_fill_gate``) and its clones
 join the tree one level up, which puts its 512 registers one tree stage
@@ -1274,44 +1289,63 @@ of the clock report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 22 24 24
+   :widths: 28 18 18 18 18
 
    * - Figure
      - Limit
      - ``route_third``, SS / FF
      - ``route_one_lane``, SS / FF
+     - ``route_release``, SS / FF
    * - ``clk`` mean insertion (ps)
      -
      - 479.4 / 277.7
      - 458.6 / 273.2
+     - 420.3 / 246.1
    * - ``clk`` spread (ps)
      - 60 at SS, 40 at FF
      - 103.3 / 72.1
      - 153.5 / 90.9
+     - 54.8 / 42.1
    * - Input port registers, lead over the ``clk`` mean (ps)
      - 0 +/- 15 without an early branch
      - not run
      - 12.1 / 4.6
+     - E 36.8 / 24.1, others +4.5 / -1.6
    * - ``axi_clk`` mean minus ``clk`` mean (ps)
      - within 10 at FF
      - -16.8 / -5.8
      - -9.4 / -5.5
+     - -4.7 / +2.6
    * - SRAM clock lead (ps)
      - 60 +/- 15 at SS, 35 +/- 15 at FF
      - 58.7 to 77.1 / 26.5 to 57.2
      - 56.8 to 66.6 / 28.7 to 44.6
+     - 50.2 to 66.4 / 24.4 to 44.5
    * - SRAM pin group lead over the mean of its launching registers (ps)
      - 60 +/- 15 at SS
      - not run
      - 17.1 to 87.8 / 9.3 to 59.5
+     - 41.4 to 70.5 / not judged
    * - SRAM hold lead margin of the worst launching register, FF (ps)
      - 0 or more
      - not run
      - -64.8 to -12.8
+     - -49.2 to -0.2, no hold buffer on an SRAM input
    * - Register clock slew, worst at TT (ps)
      - 60
      - 98.9
      - 45.9
+     - not taken
+
+The ``route_release`` column is its final database (tree stage and global
+route at a950aa6, ECO at 90cfe3e, clock report on the extracted wires).
+It misses the FF spread by 2.1 ps and the SS band on the four counter-cache
+write-data groups (41.4 to 44.4 ps). The tree stage read 38.2 ps and
+32.6 ps of spread on placement estimates and global route 43.3 ps and
+35.4 ps, so extraction added 16.6 ps and 9.5 ps to the first and 11.5 ps
+and 6.7 ps to the second. Extraction also sped the register tree (mean
+18.3 ps earlier at SS) more than the SRAM branches (12.6 to 13.3 ps),
+which narrowed the SRAM leads. Neither stage yet leaves room for that gap.
 
 The ``route_one_lane`` column is that of sign-off run 4, after the three
 ECO passes of section 17.9, which set each SRAM branch on the extracted
@@ -1411,11 +1445,19 @@ beside its pin, and repairs slew, capacitance, setup and hold at the three
 corners with 10 ps of margin, taking hold buffers from the RVT buffers
 alone. Only the cells that it added or resized are legalized, and every
 net whose pins changed is routed again. The stage log counts the nets that
-detailed routing routes again and the markers it leaves.
+detailed routing routes again and the markers it leaves. When the router
+stops with DRT-1231 (a pin without an access point) on a net that the ECO
+did not touch, the stage destroys that net's wires and routes again, up to
+six times. When the route leaves markers, a stage of its own
+(``flow/eco_route.tcl``) routes the database again in a new session: in
+run ``route_release`` the ECO session's router, after two such stops, left
+147 markers that its last 16 passes no longer worked on, and a new
+session's router cleared them in one pass.
 
 Release 1.0 edited the routed clock tree in three ECO passes (delay
 buffers, clock gates moved up the tree, SRAM branches resized). Those edits
-are gone, since the tree stage now meets the targets that they served.
+are gone. The tree stage is to meet the targets that they served; on the
+extracted wires of ``route_release`` it missed two of them (section 17.8).
 
 18. Model Checking
 ==================

@@ -20,8 +20,9 @@ between them, and the hash lane and node port in the north band.
 Release 1.0 (commit 5a06c1c, tag `v1.0`) is the released design, and it
 stays so until release 1.1 signs off. Release 1.1 rebuilds the clock tree
 at the tree stage and recovers the hold buffers that the spread of 1.0
-cost. Its flow is on main, its own sign-off run has not yet finished, and
-the section "Release 1.1" below gives what it has reached.
+cost. Its flow is on main. Its first run through sign-off ended in SIGNOFF
+FAIL, release 1.1 is not cut, and the section "Release 1.1" below gives
+what it has reached.
 
 ### Release 1.0
 
@@ -114,8 +115,8 @@ is signed off.
 | `make ci` | The test command, with lint, `signoff run --only lock,design,bench,coverage,mutants`, the four-state reset check, synthesis and the flow through global placement with its checks, and `signoff run --early` on the placed database |
 | `make place` | Synthesis, floorplan, supply grid, placement and scan stitching |
 | `make cts` | Clock trees of equal depth built by the flow, clock-gate clones, SRAM branches, scan order, and timing repair at both corners |
-| `make route` | Global routing, a stop when the tree or timing misses its bounds on global-route parasitics, detailed routing and fill |
-| `make eco` | Timing repair on the extracted wires of the routed database, without clock edits (specification, section 17.9) |
+| `make route` | Global routing, a stop when the tree, timing, slew or capacitance misses its bounds on global-route parasitics, detailed routing and fill |
+| `make eco` | Timing repair on the extracted wires of the routed database, without clock edits, and a new detailed route in a session of its own where the ECO's route left markers (specification, section 17.9) |
 | `make final` | The ECO stage, then the final database, netlist, DEF and GDS |
 | `make handoff` | Hand-off views (GDS, LEF abstract, netlists, Liberty and SPEF per corner, SDC per mode) |
 | `make handoff-check` | The LEF and Liberty read back by OpenROAD and OpenSTA, and one port path of the model compared with the flat timing |
@@ -194,46 +195,61 @@ Release 1.1 builds the clock tree to its targets at the tree stage
 (specification, section 17.8): clusters of at most 16 registers, each
 under its own clock-gate clone or, where ungated, an RVT buffer, five tree
 levels of equal depth balanced at SS, a trunk from the south pin, and the
-fill buffer's gate one level up as the early input branch. The ECO stage
-only repairs timing on the extracted wires. Hold buffers come from the RVT
-buffers alone. The SRAM branches aim inside the band of each pin group, with
-a delay stage where a branch buffer stops early at the slew bar. Run
-`route_tree2` (`make signoff SIGNOFF_ARGS=--record` from an empty build
-folder at df8dc8c, checkout untouched) passed the tree stage and the stop
-ahead of detailed routing. Its detailed routing was held by rect-only
-markers on the double-width clock wires of M5 (365 markers after 14
-iterations), because the width tables of M5 to M7 hold no double width. The
-flow on main now routes those nets with double spacing at the default
-width (specification, section 17.8); a trial of that rule on the
-global-route database of `route_tree2` routed to no marker after eight
-iterations (`runs/clock_tree.rst`, section 7.5), and main's flow from the
-tree stage to global routing on `route_tree2`'s placement (run
-`route_rule`) passed the stop ahead of detailed routing with a spread of
-43.3 ps at SS and 35.4 ps at FF. `route_tree2` can't sign off the routing
-check, and no run of main's flow has reached sign-off.
-Release 1.1 is not cut. The table compares it with 1.0 so far
-(`runs/clock_tree.rst`, section 7; the tree-stage figures are those of the
-clock report on its database, placement estimates).
+fill buffer's gate one level up as the early input branch. The SRAM
+branches aim inside the band of each pin group. Clock nets above the
+leaves take double spacing at the default width, since the width tables of
+M5 to M7 hold no double width. The ECO stage only repairs timing on the
+extracted wires, and hold buffers come from the RVT buffers alone.
 
-| Figure | 1.0 (`route_one_lane`) | 1.1 (`route_tree2`) | 1.1 target |
+Run `route_release` was started with `make signoff SIGNOFF_ARGS=--record`
+from an empty build folder at a950aa6, with the checkout untouched. It
+passed the tree stage and the stop after global routing, and detailed
+routing reached no marker. Its ECO stage then stopped twice on DRT-1231
+(a pin without an access point). The run was resumed in the same folder
+at 90cfe3e, whose ECO routes again after such a stop, so its final
+database is not a release candidate. That database ended in SIGNOFF FAIL:
+27 checks pass, and the electrical check fails on 951 pins over the slew
+limit, the test-enable pins of the clock-gate clones, whose nets every
+slew repair after placement had passed over under the mode's case
+analysis. Setup is met by 14.9 ps and hold by 9.7 ps. The own clock
+report fails on extracted wires: the `clk` spread at FF is 42.1 ps
+(bound 40), and the write-data pins of the four counter-cache data SRAMs
+lead their registers by 41.4 to 44.4 ps at SS (band 45 to 75). The ECO's
+router also left 147 markers, which the routing, DRC and LVS checks did
+not fail.
+
+The flow on main now repairs slew with `scan_en` free at the tree stage,
+global route and ECO, and stops ahead of detailed routing while a pin is
+over the slew or capacitance limit (run `route_fix`: none at global
+route). A stage of its own routes the ECO database again in a new session
+when the ECO's router left a marker (147 to 0 on `route_release`'s
+database). The tree stage and the stop after global routing don't yet
+leave room for the 9.5 to 16.6 ps of spread that extraction adds.
+Records: `runs/clock_tree.rst`, sections 7.6 to 7.8, and
+`runs/reports/signoff_route_release.txt`.
+
+| Figure | 1.0 (`route_one_lane`, final) | 1.1 (`route_release`, final) | 1.1 target |
 |---|---|---|---|
-| `clk` spread at SS / FF, SRAMs and early branch aside | 153.5 / 90.9 ps (final) | 38.2 / 32.6 ps (tree stage), 50.2 / 31.2 ps (global route) | 60 / 40 ps |
-| Early input branch lead E at SS / FF | 12.1 / 4.6 ps (final) | 37.4 / 23.9 ps (tree stage) | 32 / 20 ps, within 15 |
-| SRAM lead by pin group at SS | 56.8 to 66.6 ps against the mean (final) | 46.3 to 70.7 ps (tree stage) | 60 +/- 15 ps |
-| `clk` mean insertion at SS / FF | 458.6 / 273.2 ps (final) | 438.6 / 256.5 ps (tree stage) | no more than 1.0 |
-| `axi_clk` against `clk` at FF | -5.5 ps (final) | +3.0 ps (tree stage) | within 10 ps |
-| Hold buffers | 5,165 (tree stage), 8,554 (final) | 4,748 (tree stage) | at most 4,000 |
-| Clock edits after detailed routing | three ECO passes | none in the flow | none |
-| Standard-cell area at global route | 10,754.6 um2 | 10,893.7 um2 | lower than 1.0 on the final database |
+| `clk` spread at SS / FF, SRAMs and early branch aside | 153.5 / 90.9 ps | 54.8 / 42.1 ps (tree stage 38.2 / 32.6 ps) | 60 / 40 ps |
+| Early input branch lead E at SS / FF | 12.1 / 4.6 ps | 36.8 / 24.1 ps | 32 / 20 ps, within 15 |
+| Port registers from the mean, SS / FF | 56.2 ps (sign-off) | +4.5 / -1.6 ps off the branch | within 62.5 ps |
+| SRAM lead by pin group at SS | 56.8 to 66.6 ps against the mean | 41.4 to 70.5 ps | 60 +/- 15 ps |
+| Hold buffers on SRAM inputs | 36 | 0 | none |
+| `axi_clk` against `clk` at FF | -5.5 ps | +2.6 ps | within 10 ps |
+| `clk` mean insertion at SS / FF | 458.6 / 273.2 ps | 420.3 / 246.1 ps | no more than 1.0 |
+| Hold buffers | 8,554 | 5,026 | at most 4,000 |
+| Clock edits after detailed routing | three ECO passes | none | none |
+| Power at TT, sustained workload | 52.6 mW (clock network 3.6) | 54.4 mW (clock network 5.4) | lower than 1.0 |
+| Standard-cell area | 10,786.9 um2 | 10,746.0 um2 | lower than 1.0 |
+| Instances, taps included | 78,829 | 76,733 | |
+| Verdict | SIGNOFF PASS, six own checks | SIGNOFF FAIL (slew); clock report fails | SIGNOFF PASS from one clean checkout |
 
-The hold buffers are over their target because the drain input register
-stays on the main tree (review finding 12): 3,582 of the 4,748 at the tree
-stage lie on input ports, 2,294 of them on `drain_data` and 1,017 on
-`node_rsp_data`, whose registers are on the early branch. No hold buffer
-lies on an SRAM input at the tree stage. The earlier run `route_tree`
-(3e90f70) had three SRAM write-data groups under the band and five hold
-buffers on SRAM inputs at the tree stage; it was stopped in detailed
-routing.
+The hold buffers stay over their target. 3,615 of the 5,026 lie on input
+ports, most on `drain_data`, whose registers stay on the main tree (review
+finding 12), and on `node_rsp_data`, whose early branch can't lead further
+without closing the SRAM pin-group windows (`runs/clock_tree.rst`,
+section 7.7). The power rises by the clock network's 1.7 mW, since the
+tree drives 1,009 clock gates where 1.0 drove 76.
 
 ## Layout of the repository
 
