@@ -678,6 +678,23 @@ Integrity-Tree Drain Buffer", section 16.
    * - Mutants and coverage (``make bench``)
      - Pass on the two-lane RTL, with 26 of 30 mutants over all modules and
        19 of 20 in control logic, 100% of lines and 99.6% of branches.
+   * - Run ``route_release`` (``make signoff SIGNOFF_ARGS=--record`` from
+       an empty build folder at a950aa6; ECO stage and sign-off again at
+       90cfe3e in the same folder)
+     - Tree stage and global route as ``route_tree2`` and ``route_rule``;
+       detailed routing to no marker after eight passes. The ECO at a950aa6
+       stopped on DRT-1231; at 90cfe3e it routed and left 147 markers.
+       SIGNOFF FAIL: 27 checks pass, electrical fails on 951 pins over the
+       slew limit (clock-gate clones' test-enable pins). Own checks: scan
+       shift, xcheck, cell audit and final floorplan pass; the clock report
+       fails (FF spread 42.1 ps against 40, four SRAM write-data groups
+       41.4 to 44.4 ps at SS). Setup +14.9 ps, hold +9.7 ps, 5,026 hold
+       buffers, 10,746.0 um2, 54.4 mW at TT.
+   * - Run ``route_fix`` (flow at 1c73335 from the tree stage's timing
+       repair to global route, on ``route_release``'s tree-stage databases)
+     - Global route passed its stop with no pin over the slew or capacitance
+       limit: setup +27.6 ps, hold +7.8 ps, spread 40.0 ps at SS and
+       37.7 ps at FF, SRAM leads against the mean 57.4 to 72.5 ps at SS.
    * - Run ``route_tree2`` (``make signoff SIGNOFF_ARGS=--record`` from an
        empty build folder at df8dc8c), tree stage to detailed routing
      - The tree stage passes every bound of the clock report (placement
