@@ -609,7 +609,10 @@ pass and ``electrical`` fails on slew, 951 pins over the limit at SS (899
 at TT, 896 at FF), nearly all the test-enable pins of the clock-gate
 clones, the worst at 1.35 ns against 0.32 ns. The routing, DRC and LVS
 checks pass on that database despite the 147 markers. Setup is met by
-14.9 ps and hold by 9.7 ps at every corner and in both modes.
+14.9 ps and hold by 9.7 ps at every corner and in both modes. Of the own
+checks, scan shift, xcheck, cell audit, final floorplan and hand-off pass
+(the model's ``drain_data[0]`` path within 25.9 ps of the flat timing),
+and the clock report fails (``runs/reports/own_checks_route_release.txt``).
 
 The clones join the scan-enable nets that the placement stage buffered,
 and every later slew repair ran under the mode's case analysis, with
