@@ -716,6 +716,13 @@ clock report at the tree stage; no run tried to move them.
   after global routing judge the tree on estimates that read 9.5 to
   16.6 ps less spread than extraction, and they take no margin for that
   gap yet.
+- The counter-cache data SRAMs bind the SRAM step. Their write-data
+  registers include the early branch, and their address registers do not:
+  for ``u_data_low0`` the two groups lie 23.2 ps apart at SS at the tree
+  stage and 27.4 ps apart on the extracted wires, which leaves one clock
+  pin 2.6 ps of room in the 45 to 75 ps band. A smaller E, or an SRAM
+  target that allows for the 5 to 6 ps by which extraction shortens the
+  write-data leads, would need that room; neither was tried.
 - The branch balance on global-route parasitics was written and taken out:
   resizing cells after global routing stopped the stage with EST-0104 (an
   inconsistent parasitics state), also when the design was legalized and
