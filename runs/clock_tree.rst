@@ -602,7 +602,9 @@ pass to its twentieth, each pass took no time and left the count at 147
 database routed again by a router in a new session (six threads, fill
 taken out) reached no marker in one pass, and the flow now does so in a
 stage of its own (``flow/eco_route.tcl``, d5072dd). That stage, run in the
-flow at 12 threads on a copy of the build folder, also left no marker.
+flow at 12 threads on a copy of the build folder, also left no marker, and
+``signoff run --only routing,drc,lvs`` passes on the final database made
+from it. The sign-off's slew failure below stands on that database too.
 
 The sign-off run on the final database ended in SIGNOFF FAIL: 27 checks
 pass and ``electrical`` fails on slew, 951 pins over the limit at SS (899
