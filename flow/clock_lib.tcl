@@ -134,6 +134,82 @@ proc gated_registers {gate} {
   return $registers
 }
 
+# Register clock pins below a tree cell, through buffers and clock gates,
+# leaving out the SRAM pins and the cells named in skip
+proc registers_below {cell {skip {}}} {
+  set pins {}
+  set output [expr {[string match {ICG*} [[$cell getMaster] getName]] ? "GCLK" : "Y"}]
+  set nets [list [[$cell findITerm $output] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[dict exists $skip [$inst getName]]} {
+        continue
+      }
+      if {[is_buffer $inst]} {
+        lappend nets [[$inst findITerm Y] getNet]
+      } elseif {[string match {ICG*} [[$inst getMaster] getName]]} {
+        lappend nets [[$inst findITerm GCLK] getNet]
+      } elseif {[$inst findITerm D] ne "NULL"} {
+        lappend pins "[$inst getName]/[[$iterm getMTerm] getName]"
+      }
+    }
+  }
+  return $pins
+}
+
+# Branch balance on the registers. Level balance evens each level's outputs,
+# but not the wires and loads below them, which left whole branches of the
+# tree late at the registers. Here a cell whose registers' mean arrival at
+# SS lies more than the tolerance from the target steps one drive (two past
+# three tolerances) up or down, where the target is the mean of the registers
+# in reference less the offset. Cells are taken in the order given, and
+# the registers below the cells named in skip are left out.
+proc register_balance {stage label cells reference offset sizes tolerance parasitics {skip {}}} {
+  set below [dict create]
+  foreach cell $cells {
+    dict set below $cell [registers_below $cell $skip]
+  }
+  for {set round 0} {$round < 6} {incr round} {
+    set target [expr {[mean [lmap pin $reference {pin_arrival $pin slow}]] - $offset}]
+    set errors {}
+    set resized 0
+    foreach cell $cells {
+      set pins [dict get $below $cell]
+      if {![llength $pins]} {
+        continue
+      }
+      set error [expr {[mean [lmap pin $pins {pin_arrival $pin slow}]] - $target}]
+      lappend errors $error
+      set index [lsearch $sizes [[$cell getMaster] getName]]
+      if {$index < 0 || abs($error) <= $tolerance} {
+        continue
+      }
+      set steps [expr {abs($error) > 3 * $tolerance ? 2 : 1}]
+      set index [expr {max(0, min([llength $sizes] - 1, $index + ($error > 0 ? $steps : -$steps)))}]
+      if {[lindex $sizes $index] ne [[$cell getMaster] getName]} {
+        $cell swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+        incr resized
+      }
+    }
+    puts [format "%s: %-10s round %d, register target %.1f ps at SS, branch means %+.1f to %+.1f ps, %d resized" \
+      $stage $label $round $target [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $resized]
+    if {!$resized} {
+      break
+    }
+    estimate_parasitics -$parasitics
+    sta::worst_slack_cmd max
+  }
+}
+
 # ----------------------------------------------------------------------------
 # SRAM pin groups
 # ----------------------------------------------------------------------------

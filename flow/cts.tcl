@@ -337,6 +337,35 @@ for {set sweep 0} {$sweep < 2} {incr sweep} {
   }
 }
 
+# Then branch by branch on the registers, from the root's children down to
+# the leaves, and the early branch to its lead E over the other registers
+set skip [dict create]
+foreach cell $early_cells {
+  dict set skip [$cell getName] 1
+}
+set main_registers {}
+foreach cell [dict get $tree_cells "clk 1"] {
+  lappend main_registers {*}[registers_below $cell $skip]
+}
+set ungated_gates {}
+foreach cell $clk_gate_cells {
+  if {$cell ni $gates && $cell ni $early_cells} {
+    lappend ungated_gates $cell
+  }
+}
+foreach depth $depths {
+  set cells [dict get $tree_cells "clk $depth"]
+  if {$depth > 0 && [llength $cells] > 1} {
+    register_balance cts "branch $depth" $cells $main_registers 0 $::tree_sizes $tolerance placement $skip
+  }
+}
+register_balance cts "gate bufs" $ungated_gates $main_registers 0 $::gate_sizes $tolerance placement
+register_balance cts "leaf regs" $main_leaves $main_registers 0 $::leaf_sizes $tolerance placement
+if {[llength $early_leaves]} {
+  register_balance cts "early regs" $early_leaves $main_registers $::env(CLOCK_EARLY_LEAD_PS) \
+    $::leaf_sizes $tolerance placement
+}
+
 if {[llength $early_leaves]} {
   foreach corner {slow fast} {
     set lead [expr {[mean [lmap cell $main_leaves {output_arrival $cell $corner}]] - \
@@ -454,6 +483,8 @@ proc launching_groups {iterm} {
 # below them, so the target is timed again in every round. Every group must
 # also lie inside the clock report's band at SS: the aim is clamped to 5 ps
 # inside it, or set to its middle where the groups' means leave less room.
+# The band's lower edge is raised by the guard that extraction takes off the
+# lead of the early-branch groups.
 proc macro_target {launching lead} {
   lassign $::env(MACRO_BAND_PS) centre tolerance
   set means {}
@@ -471,7 +502,7 @@ proc macro_target {launching lead} {
   }
   set target [expr {[mean $means] - $lead}]
   set earliest [expr {[tcl::mathfunc::max {*}$means] - $centre - $tolerance}]
-  set latest   [expr {[tcl::mathfunc::min {*}$means] - $centre + $tolerance}]
+  set latest   [expr {[tcl::mathfunc::min {*}$means] - $centre + $tolerance - $::env(MACRO_GUARD_PS)}]
   if {$latest - $earliest < 10} {
     set target [expr {($earliest + $latest) / 2.0}]
   } else {

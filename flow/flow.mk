@@ -95,10 +95,19 @@ CLOCK_LEVEL_TOLERANCE_PS := 4
 # whole insertion. The drain input register stays on the main tree, because
 # it alone writes the line SRAMs' data.
 CLOCK_EARLY_GATES := u_node_port.u_fill_gate.u_icg
+# The early branch's registers are balanced to lead the others by E at SS.
+# The fill registers launch into the counter-cache SRAMs' write data, whose
+# address comes from the main tree, so one clock pin leads both groups
+# inside the clock report's 30 ps band only if E is well under 30 ps
+CLOCK_EARLY_LEAD_PS := 24
 # SRAM branches aim 67 ps ahead of their launching registers at SS, inside
 # the clock report's 60 +/- 15 ps, because the FF lead that the macro input
 # hold needs follows at little more than half of it
 CLOCK_MACRO_LEAD_PS := 67
+# The SRAM aim keeps this far above the band's lower edge at SS: from the
+# tree stage to the extracted wires, the early-branch write-data groups lost
+# 5.3 ps of lead against their clock pin and the address groups 0.8 ps
+CLOCK_MACRO_GUARD_PS := 5
 # The clock report's SRAM band at SS (centre and tolerance), which every pin
 # group of a macro must meet; set in the clock report's settings
 CLOCK_MACRO_BAND = $(MACRO_LEAD_SLOW_PS) $(MACRO_LEAD_TOLERANCE_PS)
@@ -268,7 +277,8 @@ STAGE_INPUTS = flow/load.tcl flow/hold.tcl flow/clock_lib.tcl flow/report_timing
 
 CLOCK_SETTINGS  := $(CLOCK_SLEW_PS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_GATE_FANOUT) \
                    $(CLOCK_GATE_DIAMETER) $(CLOCK_TREE_FANOUT) $(CLOCK_TREE_DIAMETER) $(CLOCK_TRUNK_STEP_UM) \
-                   $(CLOCK_LEVEL_TOLERANCE_PS) $(CLOCK_MACRO_LEAD_PS) $(CLOCK_EARLY_GATES)
+                   $(CLOCK_LEVEL_TOLERANCE_PS) $(CLOCK_MACRO_LEAD_PS) $(CLOCK_EARLY_GATES) \
+                   $(CLOCK_EARLY_LEAD_PS) $(CLOCK_MACRO_GUARD_PS)
 
 $(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
 	@$(call stamp,$@,flow/cts.tcl $(STAGE_INPUTS) $(BUILD)/3_place.odb,$(CORNERS) $(CLOCK_SETTINGS) $(CLOCK_MACRO_BAND))
@@ -281,6 +291,7 @@ $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sha
 	CLOCK_TREE_FANOUT=$(CLOCK_TREE_FANOUT) CLOCK_TREE_DIAMETER=$(CLOCK_TREE_DIAMETER) CLOCK_TRUNK_STEP_UM=$(CLOCK_TRUNK_STEP_UM) \
 	CLOCK_LEVEL_TOLERANCE_PS=$(CLOCK_LEVEL_TOLERANCE_PS) MACRO_LEAD_PS=$(CLOCK_MACRO_LEAD_PS) \
 	MACRO_BAND_PS="$(CLOCK_MACRO_BAND)" CLOCK_EARLY_GATES="$(CLOCK_EARLY_GATES)" \
+	CLOCK_EARLY_LEAD_PS=$(CLOCK_EARLY_LEAD_PS) MACRO_GUARD_PS=$(CLOCK_MACRO_GUARD_PS) \
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@grep '^cts:' $(LOGS)/cts.log
 
