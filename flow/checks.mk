@@ -87,9 +87,11 @@ CLOCK_SPREAD_SLOW_PS    := 60
 CLOCK_SPREAD_FAST_PS    := 40
 
 # Lead E of the early input branch over the other registers ("none" for
-# no branch), and of the other input port registers, which stay at 0
-PORT_BRANCH_SLOW_PS     := 32
-PORT_BRANCH_FAST_PS     := 20
+# no branch), and of the other input port registers, which stay at 0. The
+# tree stage aims E at 24 ps at SS; FF follows at about 0.65 of it
+# (route_release: 36.8 ps SS, 24.1 ps FF)
+PORT_BRANCH_SLOW_PS     := 24
+PORT_BRANCH_FAST_PS     := 16
 PORT_LEAD_TOLERANCE_PS  := 15
 
 # Each corner is timed in a session of its own, because the latencies of a

@@ -178,6 +178,8 @@ proc register_balance {stage label cells reference offset sizes tolerance parasi
   foreach cell $cells {
     dict set below $cell [registers_below $cell $skip]
   }
+  set last [dict create]
+  set settled [dict create]
   for {set round 0} {$round < 6} {incr round} {
     set target [expr {[mean [lmap pin $reference {pin_arrival $pin slow}]] - $offset}]
     set errors {}
@@ -190,13 +192,27 @@ proc register_balance {stage label cells reference offset sizes tolerance parasi
       set error [expr {[mean [lmap pin $pins {pin_arrival $pin slow}]] - $target}]
       lappend errors $error
       set index [lsearch $sizes [[$cell getMaster] getName]]
-      if {$index < 0 || abs($error) <= $tolerance} {
+      if {$index < 0 || abs($error) <= $tolerance || [dict exists $settled $cell]} {
         continue
       }
+      # A cell that turns back lies between two drives around the target,
+      # and keeps the nearer
+      if {[dict exists $last $cell]} {
+        lassign [dict get $last $cell] previous_index previous_error
+        if {($previous_error > 0) != ($error > 0)} {
+          dict set settled $cell 1
+          if {abs($previous_error) < abs($error)} {
+            $cell swapMaster [[ord::get_db] findMaster [lindex $sizes $previous_index]]
+            incr resized
+          }
+          continue
+        }
+      }
       set steps [expr {abs($error) > 3 * $tolerance ? 2 : 1}]
-      set index [expr {max(0, min([llength $sizes] - 1, $index + ($error > 0 ? $steps : -$steps)))}]
-      if {[lindex $sizes $index] ne [[$cell getMaster] getName]} {
-        $cell swapMaster [[ord::get_db] findMaster [lindex $sizes $index]]
+      set next [expr {max(0, min([llength $sizes] - 1, $index + ($error > 0 ? $steps : -$steps)))}]
+      if {$next != $index} {
+        dict set last $cell [list $index $error]
+        $cell swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
         incr resized
       }
     }

@@ -338,7 +338,9 @@ for {set sweep 0} {$sweep < 2} {incr sweep} {
 }
 
 # Then branch by branch on the registers, from the root's children down to
-# the leaves, and the early branch to its lead E over the other registers
+# the leaves, and the early branch to its lead E over the other registers.
+# This runs again once the SRAM branches hang on the tree, whose input loads
+# made a whole branch late at the registers.
 set skip [dict create]
 foreach cell $early_cells {
   dict set skip [$cell getName] 1
@@ -353,18 +355,22 @@ foreach cell $clk_gate_cells {
     lappend ungated_gates $cell
   }
 }
-foreach depth $depths {
-  set cells [dict get $tree_cells "clk $depth"]
-  if {$depth > 0 && [llength $cells] > 1} {
-    register_balance cts "branch $depth" $cells $main_registers 0 $::tree_sizes $tolerance placement $skip
+proc balance_registers {} {
+  global depths tree_cells main_registers ungated_gates main_leaves early_leaves tolerance skip
+  foreach depth $depths {
+    set cells [dict get $tree_cells "clk $depth"]
+    if {$depth > 0 && [llength $cells] > 1} {
+      register_balance cts "branch $depth" $cells $main_registers 0 $::tree_sizes $tolerance placement $skip
+    }
+  }
+  register_balance cts "gate bufs" $ungated_gates $main_registers 0 $::gate_sizes $tolerance placement
+  register_balance cts "leaf regs" $main_leaves $main_registers 0 $::leaf_sizes $tolerance placement
+  if {[llength $early_leaves]} {
+    register_balance cts "early regs" $early_leaves $main_registers $::env(CLOCK_EARLY_LEAD_PS) \
+      $::leaf_sizes $tolerance placement
   }
 }
-register_balance cts "gate bufs" $ungated_gates $main_registers 0 $::gate_sizes $tolerance placement
-register_balance cts "leaf regs" $main_leaves $main_registers 0 $::leaf_sizes $tolerance placement
-if {[llength $early_leaves]} {
-  register_balance cts "early regs" $early_leaves $main_registers $::env(CLOCK_EARLY_LEAD_PS) \
-    $::leaf_sizes $tolerance placement
-}
+balance_registers
 
 if {[llength $early_leaves]} {
   foreach corner {slow fast} {
@@ -777,6 +783,15 @@ for {set pass 0} {$pass < 3} {incr pass} {
   sta::worst_slack_cmd max
   trim_branches
 }
+
+# The registers once more with the branches in place, and the branches
+# trimmed to their new targets
+balance_registers
+global_connect
+detailed_placement
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+trim_branches
 
 retarget
 foreach branch $branches index [lsort -integer [dict keys $targets]] {

@@ -116,6 +116,11 @@ HOLD_MARGIN_PS  := 10
 # Detailed routing starts only from global-route timing within these
 ROUTE_SETUP_LIMIT_PS := 20
 ROUTE_HOLD_LIMIT_PS := 10
+# ... and from a clk spread this far under the clock report's bounds: from
+# global route to the extracted wires of route_release the spread grew by
+# 11.5 ps at SS and 6.7 ps at FF
+ROUTE_SPREAD_GAP_SLOW_PS := 11
+ROUTE_SPREAD_GAP_FAST_PS := 6
 # Repair after global routing aims this far under the Liberty limits, in percent
 SLEW_MARGIN     := 20
 CAP_MARGIN      := 10
@@ -326,7 +331,8 @@ cts: $(BUILD)/4_cts.odb
 # ----------------------------------------------------------------------------
 
 ROUTE_GATE_SETTINGS := $(CLOCK_EARLY_GATES) $(CLOCK_SLEW_LIMIT_PS) $(CLOCK_SPREAD_SLOW_PS) $(CLOCK_SPREAD_FAST_PS) \
-                       $(MACRO_LEAD_SLOW_PS) $(MACRO_LEAD_TOLERANCE_PS) $(ROUTE_SETUP_LIMIT_PS) $(ROUTE_HOLD_LIMIT_PS)
+                       $(MACRO_LEAD_SLOW_PS) $(MACRO_LEAD_TOLERANCE_PS) $(ROUTE_SETUP_LIMIT_PS) $(ROUTE_HOLD_LIMIT_PS) \
+                       $(ROUTE_SPREAD_GAP_SLOW_PS) $(ROUTE_SPREAD_GAP_FAST_PS)
 
 $(STAMPS)/global_route.sha: $(BUILD)/4_cts.odb FORCE
 	@$(call stamp,$@,flow/global_route.tcl $(STAGE_INPUTS) $(BUILD)/4_cts.odb,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(REPAIR_SETTINGS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ROUTE_GATE_SETTINGS))
@@ -336,7 +342,8 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
 	@$(STAGE_ENV) INPUT=$(BUILD)/4_cts.odb RESULT=$@ STAGE=global_route \
 	SETUP_MARGIN_PS=$(SETUP_MARGIN_PS) HOLD_MARGIN_PS=$(HOLD_MARGIN_PS) SLEW_MARGIN=$(SLEW_MARGIN) CAP_MARGIN=$(CAP_MARGIN) \
 	CLOCK_SLEW_LIMIT_PS=$(CLOCK_SLEW_LIMIT_PS) CLOCK_EARLY_GATES="$(CLOCK_EARLY_GATES)" \
-	CLOCK_SPREAD_SS_PS=$(CLOCK_SPREAD_SLOW_PS) CLOCK_SPREAD_FF_PS=$(CLOCK_SPREAD_FAST_PS) \
+	CLOCK_SPREAD_SS_PS=$$(($(CLOCK_SPREAD_SLOW_PS) - $(ROUTE_SPREAD_GAP_SLOW_PS))) \
+	CLOCK_SPREAD_FF_PS=$$(($(CLOCK_SPREAD_FAST_PS) - $(ROUTE_SPREAD_GAP_FAST_PS))) \
 	MACRO_LEAD_PS=$(MACRO_LEAD_SLOW_PS) MACRO_LEAD_TOLERANCE_PS=$(MACRO_LEAD_TOLERANCE_PS) \
 	ROUTE_SETUP_LIMIT_PS=$(ROUTE_SETUP_LIMIT_PS) ROUTE_HOLD_LIMIT_PS=$(ROUTE_HOLD_LIMIT_PS) \
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)

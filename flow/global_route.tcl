@@ -78,7 +78,9 @@ report_worst_slack -min
 
 # Detailed routing starts only from a tree that meets its spread, SRAM lead
 # and slew bounds on the routed estimate, and from timing that is nearly met.
-# The slew is held at SS to the sign-off limit, which applies at TT.
+# The spread bounds are the clock report's less the growth that extraction
+# adds (set in the flow's settings). The slew is held at SS to the sign-off
+# limit, which applies at TT.
 # The clock figures are timed as the clock report times them, on late
 # arrivals with the derates at 1.
 set misses {}
