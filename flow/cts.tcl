@@ -358,10 +358,11 @@ foreach cell $clk_gate_cells {
 proc balance_registers {} {
   global depths tree_cells main_registers ungated_gates main_leaves early_leaves tolerance skip
   foreach depth $depths {
-    set cells [dict get $tree_cells "clk $depth"]
-    if {$depth > 0 && [llength $cells] > 1} {
-      register_balance cts "branch $depth" $cells $main_registers 0 $::tree_sizes $tolerance placement $skip
+    if {$depth == 0 || [llength [dict get $tree_cells "clk $depth"]] < 2} {
+      continue
     }
+    register_balance cts "branch $depth" [dict get $tree_cells "clk $depth"] $main_registers 0 \
+      $::tree_sizes $tolerance placement $skip
   }
   register_balance cts "gate bufs" $ungated_gates $main_registers 0 $::gate_sizes $tolerance placement
   register_balance cts "leaf regs" $main_leaves $main_registers 0 $::leaf_sizes $tolerance placement
