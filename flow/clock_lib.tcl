@@ -168,12 +168,16 @@ proc registers_below {cell {skip {}}} {
 
 # Branch balance on the registers. Level balance evens each level's outputs,
 # but not the wires and loads below them, which left whole branches of the
-# tree late at the registers. Here a cell whose registers' mean arrival at
-# SS lies more than the tolerance from the target steps one drive (two past
-# three tolerances) up or down, where the target is the mean of the registers
-# in reference less the offset. Cells are taken in the order given, and
-# the registers below the cells named in skip are left out.
-proc register_balance {stage label cells reference offset sizes tolerance parasitics {skip {}}} {
+# tree late at the registers. Here a cell whose registers' mean arrival lies
+# more than the tolerance from the target steps one drive (two past three
+# tolerances) up or down; a cell that turns back keeps the nearer of its two
+# drives. The target at each corner is the mean of the registers in
+# reference, less the offset given for that corner ({SS FF}). Wire delay
+# does not scale between the corners as cell delay does, so branches even
+# at SS lay 8 ps apart at FF: the error is the mean of the SS error and the
+# FF error weighted by fast_weight, in ps at SS. Cells are taken in the
+# order given, and the registers below the cells named in skip are left out.
+proc register_balance {stage label cells reference offsets sizes tolerance parasitics {skip {}}} {
   set below [dict create]
   foreach cell $cells {
     dict set below $cell [registers_below $cell $skip]
@@ -181,7 +185,10 @@ proc register_balance {stage label cells reference offset sizes tolerance parasi
   set last [dict create]
   set settled [dict create]
   for {set round 0} {$round < 6} {incr round} {
-    set target [expr {[mean [lmap pin $reference {pin_arrival $pin slow}]] - $offset}]
+    set targets {}
+    foreach corner {slow fast} offset $offsets {
+      lappend targets [expr {[mean [lmap pin $reference {pin_arrival $pin $corner}]] - $offset}]
+    }
     set errors {}
     set resized 0
     foreach cell $cells {
@@ -189,7 +196,9 @@ proc register_balance {stage label cells reference offset sizes tolerance parasi
       if {![llength $pins]} {
         continue
       }
-      set error [expr {[mean [lmap pin $pins {pin_arrival $pin slow}]] - $target}]
+      set error_slow [expr {[mean [lmap pin $pins {pin_arrival $pin slow}]] - [lindex $targets 0]}]
+      set error_fast [expr {[mean [lmap pin $pins {pin_arrival $pin fast}]] - [lindex $targets 1]}]
+      set error [expr {($error_slow + $::env(BALANCE_FAST_WEIGHT) * $error_fast) / 2.0}]
       lappend errors $error
       set index [lsearch $sizes [[$cell getMaster] getName]]
       if {$index < 0 || abs($error) <= $tolerance || [dict exists $settled $cell]} {
@@ -216,8 +225,11 @@ proc register_balance {stage label cells reference offset sizes tolerance parasi
         incr resized
       }
     }
-    puts [format "%s: %-10s round %d, register target %.1f ps at SS, branch means %+.1f to %+.1f ps, %d resized" \
-      $stage $label $round $target [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $resized]
+    if {![llength $errors]} {
+      break
+    }
+    puts [format "%s: %-10s round %d, targets %.1f ps SS, %.1f ps FF, branch errors %+.1f to %+.1f ps, %d resized" \
+      $stage $label $round {*}$targets [tcl::mathfunc::min {*}$errors] [tcl::mathfunc::max {*}$errors] $resized]
     if {!$resized} {
       break
     }

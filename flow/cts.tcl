@@ -361,14 +361,14 @@ proc balance_registers {} {
     if {$depth == 0 || [llength [dict get $tree_cells "clk $depth"]] < 2} {
       continue
     }
-    register_balance cts "branch $depth" [dict get $tree_cells "clk $depth"] $main_registers 0 \
+    register_balance cts "branch $depth" [dict get $tree_cells "clk $depth"] $main_registers {0 0} \
       $::tree_sizes $tolerance placement $skip
   }
-  register_balance cts "gate bufs" $ungated_gates $main_registers 0 $::gate_sizes $tolerance placement
-  register_balance cts "leaf regs" $main_leaves $main_registers 0 $::leaf_sizes $tolerance placement
+  register_balance cts "gate bufs" $ungated_gates $main_registers {0 0} $::gate_sizes $tolerance placement
+  register_balance cts "leaf regs" $main_leaves $main_registers {0 0} $::leaf_sizes $tolerance placement
   if {[llength $early_leaves]} {
-    register_balance cts "early regs" $early_leaves $main_registers $::env(CLOCK_EARLY_LEAD_PS) \
-      $::leaf_sizes $tolerance placement
+    register_balance cts "early regs" $early_leaves $main_registers \
+      [list $::env(CLOCK_EARLY_LEAD_PS) $::env(CLOCK_EARLY_LEAD_FAST_PS)] $::leaf_sizes $tolerance placement
   }
 }
 balance_registers

@@ -100,6 +100,10 @@ CLOCK_EARLY_GATES := u_node_port.u_fill_gate.u_icg
 # address comes from the main tree, so one clock pin leads both groups
 # inside the clock report's 30 ps band only if E is well under 30 ps
 CLOCK_EARLY_LEAD_PS := 24
+CLOCK_EARLY_LEAD_FAST_PS := 16
+# The branch balance weighs the FF error by the ratio of the clock report's
+# spread bounds, 60 ps at SS over 40 ps at FF
+BALANCE_FAST_WEIGHT := 1.5
 # SRAM branches aim 67 ps ahead of their launching registers at SS, inside
 # the clock report's 60 +/- 15 ps, because the FF lead that the macro input
 # hold needs follows at little more than half of it
@@ -283,7 +287,7 @@ STAGE_INPUTS = flow/load.tcl flow/hold.tcl flow/clock_lib.tcl flow/report_timing
 CLOCK_SETTINGS  := $(CLOCK_SLEW_PS) $(CLOCK_CLUSTER_SIZE) $(CLOCK_CLUSTER_DIAMETER) $(CLOCK_GATE_FANOUT) \
                    $(CLOCK_GATE_DIAMETER) $(CLOCK_TREE_FANOUT) $(CLOCK_TREE_DIAMETER) $(CLOCK_TRUNK_STEP_UM) \
                    $(CLOCK_LEVEL_TOLERANCE_PS) $(CLOCK_MACRO_LEAD_PS) $(CLOCK_EARLY_GATES) \
-                   $(CLOCK_EARLY_LEAD_PS) $(CLOCK_MACRO_GUARD_PS)
+                   $(CLOCK_EARLY_LEAD_PS) $(CLOCK_EARLY_LEAD_FAST_PS) $(BALANCE_FAST_WEIGHT) $(CLOCK_MACRO_GUARD_PS)
 
 $(STAMPS)/cts.sha: $(BUILD)/3_place.odb FORCE
 	@$(call stamp,$@,flow/cts.tcl $(STAGE_INPUTS) $(BUILD)/3_place.odb,$(CORNERS) $(CLOCK_SETTINGS) $(CLOCK_MACRO_BAND))
@@ -296,7 +300,8 @@ $(BUILD)/4_1_cts.odb: $(STAMPS)/cts.sha
 	CLOCK_TREE_FANOUT=$(CLOCK_TREE_FANOUT) CLOCK_TREE_DIAMETER=$(CLOCK_TREE_DIAMETER) CLOCK_TRUNK_STEP_UM=$(CLOCK_TRUNK_STEP_UM) \
 	CLOCK_LEVEL_TOLERANCE_PS=$(CLOCK_LEVEL_TOLERANCE_PS) MACRO_LEAD_PS=$(CLOCK_MACRO_LEAD_PS) \
 	MACRO_BAND_PS="$(CLOCK_MACRO_BAND)" CLOCK_EARLY_GATES="$(CLOCK_EARLY_GATES)" \
-	CLOCK_EARLY_LEAD_PS=$(CLOCK_EARLY_LEAD_PS) MACRO_GUARD_PS=$(CLOCK_MACRO_GUARD_PS) \
+	CLOCK_EARLY_LEAD_PS=$(CLOCK_EARLY_LEAD_PS) CLOCK_EARLY_LEAD_FAST_PS=$(CLOCK_EARLY_LEAD_FAST_PS) \
+	BALANCE_FAST_WEIGHT=$(BALANCE_FAST_WEIGHT) MACRO_GUARD_PS=$(CLOCK_MACRO_GUARD_PS) \
 	$(OPENROAD) flow/cts.tcl > $(LOGS)/cts.log 2>&1 || (tail -20 $(LOGS)/cts.log; exit 1)
 	@grep '^cts:' $(LOGS)/cts.log
 
