@@ -349,10 +349,14 @@ proc centre {box} {
 
 # A cell whose output lies more than the tolerance from the mean output of
 # the reference cells at SS steps one drive up or down, two when far off
-# Drives from slowest to fastest at each level of the tree
+# Drives from slowest to fastest at each level of the tree. The gate-level
+# buffers and the leaves end in LVT drives of 8 to 12, for the branches far
+# from their parent (on a trial tree stage, the root_counters registers lay
+# 19 ps after the median at FF with every cell above them at the largest
+# RVT or leaf drive)
 set ::tree_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
-set ::gate_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R}
-set ::leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set ::gate_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set ::leaf_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L}
 
 proc output_arrival {cell corner} {
   set output [expr {[string match {ICG*} [[$cell getMaster] getName]] ? "GCLK" : "Y"}]

@@ -425,38 +425,42 @@ proc slow_drivers {limit} {
   return [dict values $drivers]
 }
 
-for {set round 0} {$round < 4} {incr round} {
-  set resized 0
-  foreach inst [slow_drivers $clock_slew_ps] {
-    foreach sizes [list $::leaf_sizes $::gate_sizes $::tree_sizes] {
-      set index [lsearch $sizes [[$inst getMaster] getName]]
-      if {$index >= 0 && $index + 1 < [llength $sizes]} {
-        $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
-        incr resized
-        break
+proc fix_clock_slew {} {
+  global clock_slew_ps db
+  for {set round 0} {$round < 4} {incr round} {
+    set resized 0
+    foreach inst [slow_drivers $clock_slew_ps] {
+      foreach sizes [list $::leaf_sizes $::gate_sizes $::tree_sizes] {
+        set index [lsearch $sizes [[$inst getMaster] getName]]
+        if {$index >= 0 && $index + 1 < [llength $sizes]} {
+          $inst swapMaster [$db findMaster [lindex $sizes [expr {$index + 1}]]]
+          incr resized
+          break
+        }
+      }
+    }
+    if {!$resized} {
+      break
+    }
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+
+  set worst_slew 0.0
+  set over 0
+  foreach pin [register_clock_pins] {
+    set slew [get_property $pin slew_max]
+    if {$slew ne ""} {
+      set worst_slew [expr {max($worst_slew, $slew)}]
+      if {$slew > $clock_slew_ps} {
+        incr over
       }
     }
   }
-  if {!$resized} {
-    break
-  }
-  global_connect
-  detailed_placement
-  estimate_parasitics -placement
+  puts [format "cts: clock slew at SS at most %.1f ps, %d register clock pins over %d ps" $worst_slew $over $clock_slew_ps]
 }
-
-set worst_slew 0.0
-set over 0
-foreach pin [register_clock_pins] {
-  set slew [get_property $pin slew_max]
-  if {$slew ne ""} {
-    set worst_slew [expr {max($worst_slew, $slew)}]
-    if {$slew > $clock_slew_ps} {
-      incr over
-    }
-  }
-}
-puts [format "cts: clock slew at SS at most %.1f ps, %d register clock pins over %d ps" $worst_slew $over $clock_slew_ps]
+fix_clock_slew
 
 # ----------------------------------------------------------------------------
 # Macro branches
@@ -791,6 +795,7 @@ balance_registers
 global_connect
 detailed_placement
 estimate_parasitics -placement
+fix_clock_slew
 sta::worst_slack_cmd max
 trim_branches
 

@@ -56,6 +56,10 @@ global_route -start_incremental
 repair_slew -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(SETUP_MARGIN_PS) -repair_tns 100
 repair_hold $::env(HOLD_MARGIN_PS)
+# Hold buffers load the nets they split, and in a trial of the branch
+# balance eight pins behind them ended 16 to 35 ps over the 320 ps limit:
+# slew is repaired once more after them
+repair_slew -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 global_connect
 detailed_placement
 check_placement -verbose
