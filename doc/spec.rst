@@ -1120,7 +1120,10 @@ spread and hold buffers of 1.0", section 4). The extracted slack lies within
 10.1 ps below the estimate on 95% of them and within 17.2 ps on all. The ECO
 stage repairs what is left on the extracted wires with the same margin.
 Hold buffers are RVT, the slowest approved flavour, so that each buffers
-the most delay.
+the most delay. Global routing repairs slew and capacitance before setup and
+hold and once more after hold, since hold buffers load the nets they split:
+in a trial of the branch balance eight pins behind them ended 16 to 35 ps
+over the 320 ps limit.
 
 The placed two-lane design (run ``place_second``) meets setup at the slow
 corner with ideal clocks, 40 ps of setup uncertainty and 5% derate (10% on
@@ -1197,7 +1200,28 @@ whose output lies more than 4 ps from the mean of its level takes the next
 drive up or down (RVT drives below the LVT ones where a buffer must be
 slower), for up to six rounds, and the whole pass runs twice. Clock gates
 keep their cell, so at the gate level only the ungated buffers move, and the
-leaves absorb what is left. Every clock net above the leaves is routed on
+leaves absorb what is left. Level balance evens each level's outputs but
+not the wires and loads below them: on the tree stage of ``route_release``
+one of the seven third-level branches (2,692 registers) reached its
+registers 14 ps after the others at SS, and it set the top of the spread
+on the final database at both corners. A branch balance therefore follows
+on the registers themselves. From the root's children down to the leaves,
+a cell whose registers' mean arrival lies more than 4 ps from the mean of
+all the main-tree registers takes the next drive up or down (two past
+12 ps); a cell that turns back keeps the nearer of its two drives. The
+error is taken at both corners, as the mean of the SS error and 1.5 times
+the FF error (the ratio of the two spread bounds), because wire delay does
+not scale between the corners as cell delay does: balanced at SS alone,
+the third-level branches of a trial tree stage lay within 3.4 ps of each
+other at SS and 8.3 ps at FF. The leaves of the early branch are balanced
+the same way to E ahead of that mean (24 ps at SS, 16 ps at FF). The branch balance runs before the SRAM branches are hung and
+again after them, since in ``route_release`` the branches were even at the
+registers before the SRAM buffers loaded the tree nets and 14 ps apart
+after; the clock slew step and the SRAM trim then run again. The gate-level
+buffers and the leaves may go past their RVT and leaf drives to LVT drives
+of 8 to 12, for branches far from their parent: on a trial tree stage the
+``root_counters`` registers lay 19 ps after the median at FF with every
+cell above them at its largest drive. Every clock net above the leaves is routed on
 M5 to M7 with double spacing, so that its routed delay follows the
 estimate. Its width stays the layer's default: the width tables of the
 technology LEF hold no double width on M5 to M7 (M5 allows 0.024 um, then
@@ -1208,8 +1232,11 @@ tree: clk spread and hold buffers, 1.0 and 1.1", section 7.5). Global routing ti
 parasitics and leaves it as built: resizing tree buffers on global-route
 parasitics stopped the stage with EST-0104 (run record "Clock tree: clk
 spread and hold buffers, 1.0 and 1.1", section 7.5). It stops the flow
-ahead of detailed routing unless the spread, the SRAM lead and the clock
-slew meet the bounds of the clock report, setup and hold lie within
+ahead of detailed routing unless the SRAM lead and the clock slew meet the
+bounds of the clock report, the spread lies under the clock report's
+bounds by the growth that extraction added in ``route_release`` (11 ps at
+SS, 6 ps at FF, measured from global route to the final database, so 49 ps
+and 34 ps), setup and hold lie within
 20 ps and 10 ps of being met, and no pin is over the Liberty slew or
 capacitance limit with ``scan_en`` free. Every slew repair after placement
 frees ``scan_en`` of the mode's case analysis, as placement does, since
@@ -1220,8 +1247,9 @@ database (run record "Clock tree: clk spread and hold buffers, 1.0 and
 1.1", section 7.6).
 
 The fill buffer's clock gate (``u_node_port.u_fill_gate``) and its clones
-join the tree one level up, which puts its 512 registers one tree stage
-(E, table below) ahead of the other registers. The node response reaches
+join the tree one level up, which puts its 512 registers about one tree
+stage (37 ps at SS in ``route_release``) ahead of the other registers; the
+branch balance then slows its leaves to E, 24 ps at SS. The node response reaches
 them with a minimum input delay of 0 from the register mean, and without
 the lead its hold would need the derate of the whole insertion in hold
 buffers. The drain input register stays on the main tree, because it alone
@@ -1235,7 +1263,10 @@ into it, so that a group fed from the early branch stays inside the clock
 report's 60 +/- 15 ps band. The aim lies 7 ps above the band's centre,
 because the lead at FF, which the macro input hold needs, is little more
 than half the lead at SS. Where the two groups' means lie apart, the aim is
-clamped to 5 ps inside the band of each group, or set to the middle of
+clamped to 5 ps inside the band of each group, whose lower edge is raised by
+a guard of 5 ps (from the tree stage to the extracted wires of
+``route_release`` the early-branch write-data groups lost 5.3 ps of lead
+against their clock pins and the address groups 0.8 ps), or set to the middle of
 what the two bands leave where that is under 10 ps: the counter cache's
 address registers sit 13 to 22 ps later than its write-data registers,
 and at 67 ps from their mean the address pins led by 76 to 78 ps (scratch
@@ -1269,8 +1300,14 @@ from the final database and its extracted SPEF, with the derates at 1. It
 holds the ``clk`` registers to a spread of 60 ps at SS and 40 ps at FF, with
 the SRAM clock pins and the registers of the early input branch left out.
 The branch is named by its clock gates, clones included, and must lead the
-other ``clk`` registers by E, stated as 32 ps at SS and 20 ps at FF, within
-15 ps. The other input port registers (those whose D pin is reached from a
+other ``clk`` registers by E, stated as 24 ps at SS and 16 ps at FF, within
+15 ps. E is bounded from above by the counter-cache SRAMs: the fill
+registers launch into their write data and main-tree registers into their
+address, and one clock pin leads both groups inside the 30 ps band only if
+the two groups lie less than 30 ps apart, with room for the growth of that
+distance on extracted wires (4.5 ps in ``route_release``, where E was
+36.8 ps and the window 2.6 ps). The FF figure follows from the ratio of
+the two corners in ``route_release`` (24.1 / 36.8). The other input port registers (those whose D pin is reached from a
 ``drain_*``, ``node_*`` or ``ks_*`` input through buffers and inverters
 alone) count in the spread, and their mean must lie within 15 ps of the
 mean of the other registers.
