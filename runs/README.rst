@@ -51,6 +51,10 @@ route_release      routed        -5.8       n/a       +4.0   0            0     
 route_release      ECO           +14.9      0         +9.7   0            147      10,746.0  76,733     5,026
 route_fix          clock tree    +51.1      0         +3.8   n/a          n/a      10,865.7  76,318     4,748
 route_fix          global route  +27.6      0         +7.8   0            n/a      10,924.4  76,865     n/a
+balance_ss         clock tree    +45.6      0         +4.1   n/a          n/a      10,825.0  75,760     4,189
+balance_ss         global route  stopped    stopped   -3.2   0            n/a      n/a       n/a        n/a
+balance_both       clock tree    +34.5      0         +2.4   n/a          n/a      10,864.1  76,344     4,773
+balance_both       global route  stopped    stopped   +1.6   0            n/a      n/a       n/a        n/a
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -74,6 +78,10 @@ route_release      clock tree    38.2       32.6
 route_release      global route  43.3       35.4
 route_release      final         54.8       42.1
 route_fix          global route  40.0       37.7
+balance_ss         clock tree    26.0       31.6
+balance_ss         global route  35.6       41.1
+balance_both       clock tree    35.7       29.3
+balance_both       global route  36.5       32.8
 =================  ============  =========  =========
 
 ``route_tree2`` is the full flow from an empty build folder at df8dc8c,
@@ -102,6 +110,20 @@ sign-off ended in SIGNOFF FAIL on slew alone, and its clock report failed
 ``route_fix`` is the flow at 1c73335, which repairs slew with ``scan_en``
 free, from the tree stage's timing repair to global routing, on a copy of
 ``route_release``'s tree-stage databases (``4_1_cts.odb`` kept).
+
+``balance_ss`` (421081f) and ``balance_both`` (b2309d8) are the tree
+stage with the branch balance on register arrivals, run from the tree
+stage to global routing on a copy of ``route_fix``'s placement, which
+those commits leave unchanged. ``balance_ss`` balances at SS alone and
+aims E at 24 ps; its third-level branches came out within 3.4 ps of each
+other at SS but 8.3 ps apart at FF. ``balance_both`` weighs the FF error
+by 1.5. Both stopped at global route before detailed routing, as the
+flow's stop is written to: ``balance_ss`` on a clock slew of 89.7 ps, 8
+data pins over the slew limit behind hold buffers and the FF spread;
+``balance_both`` on a clock slew of 89.0 ps alone (the early leaves
+slowed to the smallest drive after the slew step), with setup +20.6 ps.
+Global route gives the worst setup and hold in the stop's report on the
+failed database.
 
 The ECO rows give the slack of the full sign-off run on the final
 database, the worst over SS, TT and FF. Run 1 repaired timing only. Run 2
