@@ -705,7 +705,65 @@ clock report at the tree stage; no run tried to move them.
   one clock pin a window of 6.8 ps in the band. E can grow by no more than
   that window.
 
-7.8 Not done
+7.8 Branch balance on the registers
+-----------------------------------
+
+The per-branch arrivals of ``route_release`` were taken from its tree-stage,
+global-route and routed databases (every register's late arrival with the
+derates at 1, grouped by the third-level tree cell above it; probe run on
+the databases, not a flow stage). At SS on placement estimates:
+
+==================  =========  ===========  ===========  ===========
+Third-level branch  Registers  ``4_1_cts``  ``4_cts``    Routed
+==================  =========  ===========  ===========  ===========
+clk_tree_3_2808     1,805      437.4        435.4        418.8
+clk_tree_3_2809     1,012      436.2        434.3        420.4
+clk_tree_3_2810     1,946      436.4        434.6        416.1
+clk_tree_3_2811     1,846      440.9        438.7        421.9
+clk_tree_3_2812     2,692      450.7        450.2        438.0
+clk_tree_3_2813     2,509      435.5        433.4        412.1
+clk_tree_3_2814     728        435.9        434.3        418.2
+==================  =========  ===========  ===========  ===========
+
+One branch of seven reached its registers 14 ps after the others at the
+tree stage and stayed late through routing; its registers set the top of
+the spread at SS and FF on the final database. The level balance had
+evened the outputs of the third level within 5.3 ps (``cts.log``): six of
+the eight SRAM branches hang on that branch's output through their delay
+stages, and their input load came after the balance. The lowest registers
+are single leaves at the smallest drive below cells at their smallest
+drive (``core_read_data``, FF 228.2 ps against a mean of 247.0 ps).
+
+The tree stage now balances on the registers too (``register_balance`` in
+``flow/clock_lib.tcl``, specification 17.8): from the root's children down
+to the leaves, each cell is sized toward the mean of all the main-tree
+registers, once before the SRAM branches hang and once after, with the
+clock slew and the SRAM trim redone after the second pass. Three trials of
+it were run from the tree stage to global route on a copy of
+``route_fix``'s placement, then the flow from an empty build folder:
+
+- ``balance_ss`` (421081f), balanced at SS alone: on placement estimates
+  the spread fell to 26.0 ps at SS, but stayed at 31.6 ps at FF, where the
+  third-level branches lay 8.3 ps apart (3.4 ps at SS), since wire delay
+  does not scale between the corners as cell delay does. It stopped at
+  global route (FF spread 41.1 ps against the 34 ps stop, clock slew
+  89.7 ps, 8 data pins over the slew limit behind hold buffers).
+- ``balance_both`` (b2309d8), with the FF error weighed by 1.5: 35.7 and
+  29.3 ps at the tree stage, 36.5 and 32.8 ps at global route, where it
+  stopped on clock slew (89.0 ps: the early leaves slowed to the smallest
+  drive after the slew step).
+- ``route_balance`` (543c076, below): the slew step runs again after the
+  second balance, global route repairs slew again after hold, and the
+  gate-level buffers and leaves may reach LVT drives of 8 to 12.
+
+The counter-cache SRAM window needed E to come down: with the register
+balance, their address registers move to the mean, and the write-data
+registers stay E ahead of it. E is aimed at 24 ps at SS and 16 ps at FF,
+and the SRAM aim keeps a 5 ps guard above the band's lower edge. On
+``route_balance``'s tree stage the two groups of ``u_data_low0`` lie
+12.2 ps apart at SS (23.2 ps in ``route_release``).
+
+7.9 Not done
 ------------
 
 - No run of the flow has been made from an empty build folder at one
