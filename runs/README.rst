@@ -55,6 +55,10 @@ balance_ss         clock tree    +45.6      0         +4.1   n/a          n/a   
 balance_ss         global route  stopped    stopped   -3.2   0            n/a      n/a       n/a        n/a
 balance_both       clock tree    +34.5      0         +2.4   n/a          n/a      10,864.1  76,344     4,773
 balance_both       global route  stopped    stopped   +1.6   0            n/a      n/a       n/a        n/a
+route_balance      clock tree    +38.6      0         +3.0   n/a          n/a      10,825.0  75,707     4,136
+route_balance      global route  +13.6      0         -1.0   0            n/a      10,905.5  76,525     4,790
+route_balance      routed        -23.2      n/a       -0.2   0            0        n/a       n/a        4,790
+route_balance      ECO           +25.0      0         +10.0  0            0        10,754.8  76,670     4,920
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -82,6 +86,9 @@ balance_ss         clock tree    26.0       31.6
 balance_ss         global route  35.6       41.1
 balance_both       clock tree    35.7       29.3
 balance_both       global route  36.5       32.8
+route_balance      clock tree    32.6       30.1
+route_balance      global route  34.2       31.0
+route_balance      final         39.4       37.5
 =================  ============  =========  =========
 
 ``route_tree2`` is the full flow from an empty build folder at df8dc8c,
@@ -124,6 +131,20 @@ data pins over the slew limit behind hold buffers and the FF spread;
 slowed to the smallest drive after the slew step), with setup +20.6 ps.
 Global route gives the worst setup and hold in the stop's report on the
 failed database.
+
+``route_balance`` is ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder at 543c076, with the checkout untouched from start to end
+(3 h 05 min). Global route passed its stop (spread bounds 49 and 34 ps).
+Detailed routing reached no marker after its ninth pass. The routed row
+gives what the ECO stage read on the extracted wires before its repair
+(worst setup at SS, worst hold at FF). The ECO's route stopped once on
+DRT-1231 and routed on its second attempt with 62 markers, which the ECO
+route stage took to none. The ECO row gives the sign-off run's slack and
+area; instances are the cell audit's 71,103 plus 5,567 taps. The sign-off
+ended in SIGNOFF FAIL on the electrical check alone (14 test-enable pins
+of clock-gate clones over the slew limit at SS), and all six own checks
+passed (``runs/reports/signoff_route_balance.txt``,
+``own_checks_route_balance.txt``).
 
 The ECO rows give the slack of the full sign-off run on the final
 database, the worst over SS, TT and FF. Run 1 repaired timing only. Run 2

@@ -763,34 +763,74 @@ and the SRAM aim keeps a 5 ps guard above the band's lower edge. On
 ``route_balance``'s tree stage the two groups of ``u_data_low0`` lie
 12.2 ps apart at SS (23.2 ps in ``route_release``).
 
+Run ``route_balance`` is ``make signoff SIGNOFF_ARGS=--record`` from an
+empty build folder at 543c076, with the checkout untouched (3 h 05 min).
+Its clock figures, from the clock report at each stage (placement
+estimates, global-route parasitics, then the extracted SPEF of the final
+database):
+
+=================================  ==============  ==============  ==============
+Figure                             Tree stage      Global route    Final
+=================================  ==============  ==============  ==============
+``clk`` mean, SS / FF (ps)         not taken       445.4 / 260.4   421.8 / 246.9
+``clk`` spread, SS / FF (ps)       32.6 / 30.1     34.2 / 31.0     39.4 / 37.5
+E, SS / FF (ps)                    32.6 / 22.5     not taken       33.7 / 23.8
+Other port registers, SS / FF      +0.1 / -4.6     not taken       +3.1 / -2.5
+``axi_clk`` minus ``clk``, FF      +3.1            not taken       -0.5
+Pin-group leads at SS (ps)         55.3 to 69.7    not taken       50.8 to 71.4
+Hold buffers                       4,136           4,790           4,920
+=================================  ==============  ==============  ==============
+
+The clock report passes on the final database at both corners: the FF
+spread has 2.5 ps to spare, and the counter-cache write-data groups lead by
+50.8 to 56.2 ps (41.4 to 44.4 ps in ``route_release``). Extraction added
+5.2 ps of spread at SS and 6.5 ps at FF to the global-route figures,
+inside the 11 ps that the stop allows at SS and 0.5 ps over the 6 ps at
+FF; the FF figure passed the stop with 3.0 ps to spare and the clock
+report with 2.5 ps. E came out at 33.7 ps at SS,
+not the 24 ps aimed at: the clock slew step after the second balance sized
+the early leaves back up, since they drive 16 registers each from the
+smallest drives (``cts.log``: the early leaves' errors -14.8 to -4.3 ps
+before it). The windows of the SRAMs held all the same, because the
+address registers no longer lie 13 ps ahead of the mean.
+
+The hold buffers fell from 5,026 to 4,920 (3,305 on input ports, 1,046 on
+scan inputs, 569 between registers), still over the 4,000 target. The
+clock network draws 5.42 mW of the 54.42 mW at TT (``route_release`` 5.36
+of 54.39), and the standard cells cover 10,754.8 um2.
+
+The sign-off ended in SIGNOFF FAIL on the electrical check alone: 14 pins
+over the 320 ps slew limit at SS (13 at TT, 15 at FF), the worst
+``u_drain_buffer.g_entry[16].u_version_gate.u_icg_clone_7/SE`` at
+333.4 ps. Every other check passes, and setup is met by 25.0 ps and hold
+by 10.0 ps. The pins lie on one scan-enable net of 84 loads, driven by a
+``BUFx24`` that a slew repair inserted, with the version gates' clones of
+several drain-buffer entries spread over 54 um of height. Global
+route counted no pin over the limit on its parasitics, and the ECO stage
+counted 41 on the extracted wires before its repair and 15 after: its
+slew repair found 8 nets, since the stage times changed nets on Steiner
+estimates, and the stage does not stop on what is left.
+
 7.9 Not done
 ------------
 
-- No run of the flow has been made from an empty build folder at one
-  commit through sign-off with the ECO route stage and the slew repair of
-  ``scan_en``. ``route_release``'s stages before the ECO ran at a950aa6,
-  its ECO and sign-off at 90cfe3e, and ``route_fix`` stopped after global
-  routing.
-- The clock report's FF spread bound and the SS band of four SRAM pin
-  groups fail on extracted wires (section 7.6). The tree stage and the stop
-  after global routing judge the tree on estimates that read 9.5 to
-  16.6 ps less spread than extraction, and they take no margin for that
-  gap yet.
-- The counter-cache data SRAMs bind the SRAM step. Their write-data
-  registers include the early branch, and their address registers do not:
-  for ``u_data_low0`` the two groups lie 23.2 ps apart at SS at the tree
-  stage and 27.4 ps apart on the extracted wires, which leaves one clock
-  pin 2.6 ps of room in the 45 to 75 ps band. A smaller E, or an SRAM
-  target that allows for the 5 to 6 ps by which extraction shortens the
-  write-data leads, would need that room; neither was tried.
+- No run has yet signed off from an empty build folder at one commit.
+  ``route_balance`` (543c076) misses only the slew of 14 test-enable pins
+  at SS, by at most 13.4 ps; the ECO stage neither repairs them on the
+  extracted wires nor stops on them. Release 1.1 is not cut.
+- E is 33.7 ps at SS, 9.7 ps over the aim of 24 ps (inside the clock
+  report's 24 +/- 15 ps): the slew step undoes the early leaves' balance.
+- The lowest and highest registers are single leaves whose every cell up
+  to the second tree level is at its smallest or largest drive, under
+  clock gates that cannot be resized; sizing alone does not move them.
 - The branch balance on global-route parasitics was written and taken out:
   resizing cells after global routing stopped the stage with EST-0104 (an
   inconsistent parasitics state), also when the design was legalized and
   routed again before the next estimate.
-- The hold buffers stay over 4,000: 5,026 on ``route_release``'s final
+- The hold buffers stay over 4,000: 4,920 on ``route_balance``'s final
   database (section 7.7). The other remedy of review finding 12 was not
   tried.
-- Power at TT is 1.7 mW above 1.0's, all of it in the clock network.
+- Power at TT is 1.8 mW above 1.0's, all of it in the clock network.
 - Repeated helper code (``pin_arrival`` and ``gated_registers`` in
   ``cts.tcl`` and ``eco.tcl``, corner loading in ``eco.tcl`` and
   ``load.tcl``, ``remove_unloaded`` in ``scan.py`` and ``scan_order.py``) is
