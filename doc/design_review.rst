@@ -566,10 +566,10 @@ in the plan before the flow was changed.
        pin group, and the hold that the branch moves inward counts in the
        hold buffers by cause.
      - Clock report (lead per pin group at SS and FF), sign-off hold at FF,
-       hold buffers by cause on the final database of ``route_release``
-       (clock report passes the line SRAMs' groups at SS, 57.6 to 66.2 ps;
-       no hold buffer on an SRAM input; sign-off hold +9.7 ps; 5,026 hold
-       buffers, 3,615 on ports)
+       hold buffers by cause on the final databases of ``route_release``
+       and ``route_balance`` (``route_balance``: clock report passes the
+       line SRAMs' groups at SS, 60.4 to 67.7 ps; no hold buffer on an SRAM
+       input; sign-off hold +10.0 ps; 4,920 hold buffers, 3,305 on ports)
    * - 13
      - FF cell delays run at about 0.57 of SS and wire delays do not, so a
        tree at 60 ps at SS lands at about 37.6 ps at FF, over a 35 ps bound.
@@ -577,10 +577,11 @@ in the plan before the flow was changed.
      - The tree is balanced and measured at both corners, at the tree stage
        and after global routing, and the FF bound is 40 ps. Global routing
        stops the flow ahead of detailed routing when either bound is missed.
-     - Tree stage and global-route reports of ``route_tree2`` and
-       ``route_release``, clock report on ``route_release``'s final
-       database: 54.8 ps at SS passes, 42.1 ps at FF fails the 40 ps bound
-       (listed as missed)
+     - Tree stage and global-route reports of ``route_tree2``,
+       ``route_release`` and ``route_balance``, clock report on the final
+       databases: ``route_release`` 54.8 ps at SS and 42.1 ps at FF (FF
+       missed); ``route_balance``, balanced on the registers at both
+       corners, 39.4 ps at SS and 37.5 ps at FF (both pass)
    * - 14
      - A lower ``clk`` insertion alone leaves ``axi_clk`` late, and each bit
        from ``clk`` to ``axi_clk`` then needs about 57 ps of hold.
@@ -602,9 +603,11 @@ in the plan before the flow was changed.
        delay, taking the credit for the common clock path. The SS band stays
        60 +/- 15 ps.
      - Clock report lead per pin group at FF, hold buffers on SRAM inputs,
-       sign-off hold at FF of ``route_release``: no hold buffer on an SRAM
-       input, hold met, and the four counter-cache write-data groups
-       41.4 to 44.4 ps at SS, under the band (listed as missed)
+       sign-off hold at FF of ``route_release`` and ``route_balance``: no
+       hold buffer on an SRAM input and hold met in both; the four
+       counter-cache write-data groups at 41.4 to 44.4 ps at SS in
+       ``route_release`` (under the band) and 50.8 to 56.2 ps in
+       ``route_balance`` (in the band)
    * - 16
      - A scan hop from an early-branch flop to a main-tree neighbour needs
        the branch lead plus 8 ps, the hold time and the derate, about 45 to
@@ -691,6 +694,16 @@ Integrity-Tree Drain Buffer", section 16.
        fails (FF spread 42.1 ps against 40, four SRAM write-data groups
        41.4 to 44.4 ps at SS). Setup +14.9 ps, hold +9.7 ps, 5,026 hold
        buffers, 10,746.0 um2, 54.4 mW at TT.
+   * - Run ``route_balance`` (``make signoff SIGNOFF_ARGS=--record`` from
+       an empty build folder at 543c076, checkout untouched)
+     - Global route passed its stop (spread 34.2 and 31.0 ps against 49
+       and 34); detailed routing and the ECO route stage left no marker.
+       SIGNOFF FAIL: 27 checks pass, electrical fails on 14 test-enable
+       pins over the slew limit at SS (worst 333.4 ps against 320). All six
+       own checks pass, the clock report included (spread 39.4 ps at SS and
+       37.5 ps at FF, E 33.7 and 23.8 ps, SRAM pin-group leads 50.8 to
+       71.4 ps at SS). Setup +25.0 ps, hold +10.0 ps, 4,920 hold buffers,
+       10,754.8 um2, 54.4 mW at TT.
    * - Run ``route_fix`` (flow at 1c73335 from the tree stage's timing
        repair to global route, on ``route_release``'s tree-stage databases)
      - Global route passed its stop with no pin over the slew or capacitance

@@ -232,11 +232,12 @@ Drain Buffer", section 17.8), and then has the budget from the clock edge at
 its own registers. The Liberty views time every pin against the block's
 clock pin with that insertion included. Release 1.0 has a ``clk`` register
 mean of 458.6 ps at SS and 273.2 ps at FF. The tree of release 1.1 is
-shorter: on the extracted wires of its first routed block (run
-``route_release``, which has not signed off) the ``clk`` register mean is
-420.3 ps at SS and 246.1 ps at FF, and its hand-off Liberty gives the
-``clk`` pin a clock tree path of 301.8 to 406.7 ps at SS and 181.5 to
-254.0 ps at FF on a rising edge (the model leaves out the 5% derate). A
+shorter: on the extracted wires of its latest routed block (run
+``route_balance``, which has not signed off) the ``clk`` register mean is
+421.8 ps at SS and 246.9 ps at FF, and its hand-off Liberty gives the
+``clk`` pin a clock tree path of 298.5 to 418.9 ps at SS and 185.6 to
+262.5 ps at FF on a rising edge (the model leaves out the 5% derate). The
+earlier run ``route_release`` gave 420.3 and 246.1 ps. A
 parent must balance to the release it integrates, and the figures of 1.1
 hold only once it is cut. The block was timed with a ``BUFx2_ASAP7_75t_R``
 driving every input and a 5 fF load on every output, so the parent must

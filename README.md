@@ -20,9 +20,11 @@ between them, and the hash lane and node port in the north band.
 Release 1.0 (commit 5a06c1c, tag `v1.0`) is the released design, and it
 stays so until release 1.1 signs off. Release 1.1 rebuilds the clock tree
 at the tree stage and recovers the hold buffers that the spread of 1.0
-cost. Its flow is on main. Its first run through sign-off ended in SIGNOFF
-FAIL, release 1.1 is not cut, and the section "Release 1.1" below gives
-what it has reached.
+cost. Its flow is on main. Its latest run through sign-off, `route_balance`
+from an empty build folder at 543c076, passes the clock report and all six
+own checks but ends in SIGNOFF FAIL on the slew of 14 scan-enable pins, so
+release 1.1 is not cut. The section "Release 1.1" below gives what it has
+reached.
 
 ### Release 1.0
 
@@ -201,55 +203,58 @@ leaves take double spacing at the default width, since the width tables of
 M5 to M7 hold no double width. The ECO stage only repairs timing on the
 extracted wires, and hold buffers come from the RVT buffers alone.
 
-Run `route_release` was started with `make signoff SIGNOFF_ARGS=--record`
-from an empty build folder at a950aa6, with the checkout untouched. It
-passed the tree stage and the stop after global routing, and detailed
-routing reached no marker. Its ECO stage then stopped twice on DRT-1231
-(a pin without an access point). The run was resumed in the same folder
-at 90cfe3e, whose ECO routes again after such a stop, so its final
-database is not a release candidate. That database ended in SIGNOFF FAIL:
-27 checks pass, and the electrical check fails on 951 pins over the slew
-limit, the test-enable pins of the clock-gate clones, whose nets every
-slew repair after placement had passed over under the mode's case
-analysis. Setup is met by 14.9 ps and hold by 9.7 ps. The own clock
-report fails on extracted wires: the `clk` spread at FF is 42.1 ps
-(bound 40), and the write-data pins of the four counter-cache data SRAMs
-lead their registers by 41.4 to 44.4 ps at SS (band 45 to 75). The ECO's
-router also left 147 markers, which the routing, DRC and LVS checks did
-not fail.
+The tree stage also balances the clock on the registers themselves: each
+tree cell, gate-level buffer and leaf is sized toward the mean arrival of
+all the main-tree registers, weighing the FF error by 1.5, once before the
+SRAM branches hang on the tree and once after. The stop after global route
+holds the spread 11 ps (SS) and 6 ps (FF) under the clock report's bounds,
+the growth that extraction added in `route_release`.
 
-The flow on main now repairs slew with `scan_en` free at the tree stage,
-global route and ECO, and stops ahead of detailed routing while a pin is
-over the slew or capacitance limit (run `route_fix`: none at global
-route). A stage of its own routes the ECO database again in a new session
-when the ECO's router left a marker (147 to 0 on `route_release`'s
-database). The tree stage and the stop after global routing don't yet
-leave room for the 9.5 to 16.6 ps of spread that extraction adds.
-Records: `runs/clock_tree.rst`, sections 7.6 to 7.8, and
-`runs/reports/signoff_route_release.txt`.
+Run `route_balance` is `make signoff SIGNOFF_ARGS=--record` from an empty
+build folder at 543c076, with the checkout untouched (3 h 05 min). It
+passed the stop after global route. Detailed routing and the ECO's route
+stage left no marker. The ECO only repaired timing. Setup is met by
+25.0 ps and hold by 10.0 ps at every corner, and all six own checks pass,
+the clock report with its new bounds included. The sign-off ends in
+SIGNOFF FAIL on the electrical check alone: 14 test-enable pins of
+clock-gate clones on one scan-enable net are over the 320 ps slew limit at
+SS, the worst at 333.4 ps. Global route counted none on its parasitics,
+and the ECO stage's slew repair, which times changed nets on Steiner
+estimates, left 15 that it counted on the extracted wires without
+stopping. Records: `runs/clock_tree.rst`, sections 7.6 to 7.9, and
+`runs/reports/*_route_balance.txt`.
 
-| Figure | 1.0 (`route_one_lane`, final) | 1.1 (`route_release`, final) | 1.1 target |
-|---|---|---|---|
-| `clk` spread at SS / FF, SRAMs and early branch aside | 153.5 / 90.9 ps | 54.8 / 42.1 ps (tree stage 38.2 / 32.6 ps) | 60 / 40 ps |
-| Early input branch lead E at SS / FF | 12.1 / 4.6 ps | 36.8 / 24.1 ps | 32 / 20 ps, within 15 |
-| Port registers from the mean, SS / FF | 56.2 ps (sign-off) | +4.5 / -1.6 ps off the branch | within 62.5 ps |
-| SRAM lead by pin group at SS | 56.8 to 66.6 ps against the mean | 41.4 to 70.5 ps | 60 +/- 15 ps |
-| Hold buffers on SRAM inputs | 36 | 0 | none |
-| `axi_clk` against `clk` at FF | -5.5 ps | +2.6 ps | within 10 ps |
-| `clk` mean insertion at SS / FF | 458.6 / 273.2 ps | 420.3 / 246.1 ps | no more than 1.0 |
-| Hold buffers | 8,554 | 5,026 | at most 4,000 |
-| Clock edits after detailed routing | three ECO passes | none | none |
-| Power at TT, sustained workload | 52.6 mW (clock network 3.6) | 54.4 mW (clock network 5.4) | lower than 1.0 |
-| Standard-cell area | 10,786.9 um2 | 10,746.0 um2 | lower than 1.0 |
-| Instances, taps included | 78,829 | 76,733 | |
-| Verdict | SIGNOFF PASS, six own checks | SIGNOFF FAIL (slew); clock report fails | SIGNOFF PASS from one clean checkout |
+| Figure | 1.0 (`route_one_lane`, final) | `route_release`, final | `route_balance`, final | 1.1 target |
+|---|---|---|---|---|
+| `clk` spread at SS / FF, SRAMs and early branch aside | 153.5 / 90.9 ps | 54.8 / 42.1 ps | 39.4 / 37.5 ps (tree stage 32.6 / 30.1) | 60 / 40 ps |
+| Early input branch lead E at SS / FF | 12.1 / 4.6 ps | 36.8 / 24.1 ps | 33.7 / 23.8 ps | 24 / 16 ps, within 15 |
+| Port registers from the mean, SS / FF | 56.2 ps (sign-off) | +4.5 / -1.6 ps off the branch | +3.1 / -2.5 ps off the branch | within 62.5 ps |
+| SRAM lead by pin group at SS | 56.8 to 66.6 ps against the mean | 41.4 to 70.5 ps | 50.8 to 71.4 ps | 60 +/- 15 ps |
+| Hold buffers on SRAM inputs | 36 | 0 | 0 | none |
+| `axi_clk` against `clk` at FF | -5.5 ps | +2.6 ps | -0.5 ps | within 10 ps |
+| `clk` mean insertion at SS / FF | 458.6 / 273.2 ps | 420.3 / 246.1 ps | 421.8 / 246.9 ps | no more than 1.0 |
+| Hold buffers | 8,554 | 5,026 | 4,920 | at most 4,000 |
+| Clock edits after detailed routing | three ECO passes | none | none | none |
+| Power at TT, sustained workload | 52.6 mW (clock network 3.6) | 54.4 mW (clock network 5.4) | 54.4 mW (clock network 5.4) | lower than 1.0 |
+| Standard-cell area | 10,786.9 um2 | 10,746.0 um2 | 10,754.8 um2 | lower than 1.0 |
+| Instances, taps included | 78,829 | 76,733 | 76,670 | |
+| Verdict | SIGNOFF PASS, six own checks | SIGNOFF FAIL (slew, 951 pins); clock report fails | SIGNOFF FAIL (slew, 14 pins); six own checks pass | SIGNOFF PASS from one clean checkout |
 
-The hold buffers stay over their target. 3,615 of the 5,026 lie on input
-ports, most on `drain_data`, whose registers stay on the main tree (review
-finding 12), and on `node_rsp_data`, whose early branch can't lead further
-without closing the SRAM pin-group windows (`runs/clock_tree.rst`,
-section 7.7). The power rises by the clock network's 1.7 mW, since the
-tree drives 1,009 clock gates where 1.0 drove 76.
+`route_release` (a950aa6, ECO and sign-off resumed at 90cfe3e) is the
+first run of the 1.1 flow; its faults are fixed on main (ECO route retry
+and route stage, slew repair with `scan_en` free).
+
+Not met on `route_balance`, and what limits each:
+
+- The 14 pins over the slew limit: the ECO stage neither repairs them on
+  the extracted wires nor stops on them.
+- Hold buffers: 4,920, over the 4,000 target. 3,305 lie on input ports,
+  most on `drain_data`, whose registers stay on the main tree (review
+  finding 12), and on `node_rsp_data` (`runs/clock_tree.rst`, section 7.7).
+- Power at TT: 54.4 mW, 1.8 mW over 1.0's, all in the clock network. The
+  tree drives about 1,000 clock gates where 1.0 drove 76.
+- E: 33.7 ps at SS against the 24 ps aimed at (inside its tolerance),
+  since the clock slew step sizes the early leaves back up.
 
 ## Layout of the repository
 
