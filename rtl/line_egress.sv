@@ -69,9 +69,11 @@ module line_egress (
   assign read_blocked = read_wanted & write_busy & ~read_turn;
   assign write_hold   = write_busy & read_turn;
 
-  // An integrity stop keeps an offered line valid until it is taken but loads
-  // no new one.
-  assign output_load  = staged_valid & (~line_valid | line_ready) & ~stopped;
+  // The output register loads only while empty, so the cycle after a
+  // handshake never offers a line and the port keeps one line every two
+  // cycles after a stall. An integrity stop keeps an offered line valid until
+  // it is taken but loads no new one.
+  assign output_load  = staged_valid & ~line_valid & ~stopped;
   assign egress_busy  = read_pending | staged_valid | line_valid;
 
   // Stage valid flags
