@@ -36,6 +36,8 @@ module core_regs (
   output logic         accept_enable,
   output logic [12:0]  prot_base,
   input  logic         buffer_empty,
+  input  logic         input_valid,
+  input  logic         input_in_region,
   input  logic         region_error_set
 );
 
@@ -49,9 +51,9 @@ module core_regs (
   assign enable_rise = ctrl_enable & ~core_enable;
 
   // The staging registers are stable here, because the AXI side refuses
-  // staging writes while ENABLE is set. A rise without a staged key keeps the
-  // shadows, so that an AXI reset before the first walk cannot load a cleared
-  // key. A walk starting in this very cycle also blocks the load.
+  // staging writes while ENABLE or STARTED is set. A rise without a staged key
+  // keeps the shadows, so that an AXI reset before the first walk cannot load
+  // a cleared key.
   assign shadow_load = enable_rise & key_staged & ~started & ~walk_started;
 
   always_ff @(posedge clk) begin
@@ -83,6 +85,12 @@ module core_regs (
   logic        region_error_clear_pulse;
   logic [33:0] error_address;
 
+  // STARTED is set in the cycle after a line inside the region enters the
+  // input register, ahead of its walk. The drain port can accept for three
+  // clk cycles after ENABLE falls, and a staging write after a CTRL write in
+  // axi_clk cycle t is judged in clk cycle 2t+9 at the earliest, so any line
+  // that will start a walk has set STARTED by then.
+
   // The clear request is held for two clk cycles, so act on its first one
   assign region_error_clear_pulse = region_error_clear & ~region_error_clear_seen;
 
@@ -94,7 +102,7 @@ module core_regs (
       region_error            <= 1'b0;
       region_error_clear_seen <= 1'b0;
     end else begin
-      started                 <= started | walk_started;
+      started                 <= started | walk_started | (input_valid & input_in_region);
       integrity_error         <= integrity_error | integrity_fail;
       region_error            <= region_error_set | (region_error & ~region_error_clear_pulse);
       region_error_clear_seen <= region_error_clear;

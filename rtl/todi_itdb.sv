@@ -645,6 +645,8 @@ module todi_itdb #(
     .accept_enable      (accept_enable),
     .prot_base          (prot_base),
     .buffer_empty       (buffer_empty),
+    .input_valid        (input_valid),
+    .input_in_region    (input_in_region),
     .region_error_set   (region_error_set)
   );
 
