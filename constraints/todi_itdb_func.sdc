@@ -19,6 +19,14 @@ create_generated_clock -name axi_clk -source [get_ports clk] -master_clock clk \
 set_clock_uncertainty -setup 40 [all_clocks]
 set_clock_uncertainty -hold  8  [all_clocks]
 
+# The parent's divider may put an axi_clk edge at its pin up to 30 ps before
+# or after the matching clk edge at the clk pin. Paths between the two clocks
+# take that phase on top of the common uncertainty, in both directions.
+set_clock_uncertainty -from clk     -to axi_clk -setup 70
+set_clock_uncertainty -from clk     -to axi_clk -hold  38
+set_clock_uncertainty -from axi_clk -to clk     -setup 70
+set_clock_uncertainty -from axi_clk -to clk     -hold  38
+
 # The flow sets clock_tree_built before it reads this file again after the tree
 if {[info exists ::clock_tree_built] && $::clock_tree_built} {
   set_propagated_clock [all_clocks]
