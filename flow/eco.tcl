@@ -35,7 +35,8 @@ foreach corner $::env(CORNERS) spef $::env(SPEF) {
 # Violations on the routed database
 # ----------------------------------------------------------------------------
 
-# Hold is timed with scan_en free, so that shift paths count as well
+# Hold, slew and capacitance are timed with scan_en free, so that shift paths
+# and the scan-enable nets count as well
 proc violations {label} {
   foreach corner $::env(CORNERS) {
     dict set setup $corner [worst_slack -max -corner $corner]
@@ -44,9 +45,9 @@ proc violations {label} {
   foreach corner $::env(CORNERS) {
     dict set hold $corner [worst_slack -min -corner $corner]
   }
-  set_case_analysis 0 [get_ports scan_en]
   set slew [sta::max_slew_violation_count]
   set capacitance [sta::max_capacitance_violation_count]
+  set_case_analysis 0 [get_ports scan_en]
 
   foreach corner $::env(CORNERS) {
     puts [format "eco: %-6s %-7s  setup %6.1f ps  hold %6.1f ps" \
@@ -70,6 +71,8 @@ proc unrouted_nets {} {
 }
 
 lassign [violations before] setup hold slew capacitance
+set slew_pins [slew_violators]
+puts "eco: [llength $slew_pins] pins over the slew limit on the extracted wires"
 puts "eco: [llength [unrouted_nets]] signal nets without wires on the routed database"
 
 # Output ports whose net also feeds logic. The scan order stage joins each
@@ -164,6 +167,9 @@ if {$violated && $::env(ECO_REPAIR)} {
     puts "eco: output buffer for $name"
   }
   global_connect
+
+  set split [split_slew_nets $slew_pins $::env(STAGE)]
+  puts "eco: $split nets split for slew"
 
   # Changed nets are estimated from Steiner trees and the rest keep their
   # extracted parasitics. Buffer trees built from the global routes stored
