@@ -110,12 +110,13 @@ has been written back.
 
 A core reset alone (``rst_n``) may be asserted at any time. It starts a new
 tree and clears ``ENABLE``. Writes of ``CTRL``, ``KEY_LO`` and ``KEY_HI``
-are refused while it lasts, so the key must be written again after it, and
-``ENABLE`` is accepted only then. A reset of the register side alone
-(``axi_rst_n``) stops acceptance and lets the core drain and idle with its
-tree and key, and ``ENABLE`` may then be set again without a new key. The
-``PROT_BASE`` and ``TREE_BASE`` registers then read 0, although the core
-keeps using the values taken at the first ``ENABLE``.
+are refused while it lasts. ``ENABLE`` is accepted after any ``KEY_HI``
+write. The block does not compare keys, so software must write a key that
+was never used before. A reset of the register side alone (``axi_rst_n``)
+stops acceptance and lets the core drain and idle with its tree and key, and
+``ENABLE`` may then be set again without a new key. The ``PROT_BASE`` and
+``TREE_BASE`` registers then read 0, although the core keeps using the
+values taken at the first ``ENABLE``.
 
 4. Memory Controller
 ====================

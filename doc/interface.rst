@@ -281,10 +281,12 @@ error. Only a core reset withdraws them. The keystream port has no
 handshake.
 
 After an integrity error no new transfer starts on any ``clk`` port until a
-core reset. From the cycle after the core sets ``INTEGRITY_ERROR``,
-``drain_ready``, ``node_rsp_ready`` and ``ks_req_valid`` are low, no new
-line is offered on the line port and no new node request is made. A line or
-node request that is already offered stays offered until it is taken.
+core reset, from the cycles given here. ``ks_req_valid`` is low from the
+first cycle in which ``INTEGRITY_ERROR`` reads 1. From the second cycle in
+which ``INTEGRITY_ERROR`` reads 1, ``drain_ready`` and ``node_rsp_ready``
+are low, no new line is offered on the line port and no new node request is
+made, and a line may still be accepted in the first. A line or node request
+that is already offered stays offered until it is taken.
 
 3. Drain and Line Ports
 =======================
@@ -299,6 +301,11 @@ following hold in the current cycle:
   cycle (section 8),
 * the number C of valid entries plus the input register is at most 29 when a
   line is accepted in this cycle, or at most 30 otherwise.
+
+``drain_ready`` is low from the fourth ``clk`` cycle after the ``axi_clk``
+edge at which ``ENABLE`` falls (the end of cycle t+1 of a ``CTRL`` write, or
+of cycle n+2 of ``axi_rst_n``), so a line can still be accepted in the three
+``clk`` cycles before.
 
 A line that leaves in the same cycle is not counted as free, so at most 31
 lines are held in the entries and the input register. Two more can sit in
@@ -405,12 +412,13 @@ the values after both resets.
      - [23:0] root counter n [55:32]
      - 0
 
-Unlisted bits read 0. ``IDLE`` reads 1 when nothing is buffered or pending
-and no line is dirty, and 0 while the core is in reset. ``READY`` means the
-key powers are valid. ``ROOT_n``, ``ERROR_ADDR`` and ``STATUS`` bits 0 to 4
-and 6 are core state. ``PROT_BASE`` and ``TREE_BASE`` read the staging
-registers, not the shadows in use, so after a reset of the register side
-alone they read 0 while the core keeps its shadows.
+Unlisted bits read 0. ``IDLE`` reads 1 when no line is buffered, in the
+output stages or offered on the line port, nothing is pending and no line is
+dirty, and 0 while the core is in reset. ``READY`` means the key powers are
+valid. ``ROOT_n``, ``ERROR_ADDR`` and ``STATUS`` bits 0 to 4 and 6 are core
+state. ``PROT_BASE`` and ``TREE_BASE`` read the staging registers, not the
+shadows in use, so after a reset of the register side alone they read 0
+while the core keeps its shadows.
 
 6.2 Enable and Key
 ------------------
@@ -554,14 +562,18 @@ which the pin is released. For ``axi_rst_n`` the cycles are ``axi_clk``
 cycles. For ``rst_n`` the ports are ``drain_ready``, ``line_valid``,
 ``node_req_valid``, ``node_rsp_ready`` and ``ks_req_valid``. For
 ``axi_rst_n`` they are ``awready``, ``wready``, ``arready``, ``bvalid`` and
-``rvalid``, and ``irq`` is low from cycle n+2 to cycle m+3. ``node_rst_n``
-resets only the outstanding-read flag, in cycles n+2 to m+2 of its own
-samples.
+``rvalid``, and ``irq`` is low from cycle n+2 to cycle m+3. For
+``axi_rst_n``, a write whose later address or data handshake is in cycle t
+takes effect only if t <= n, and a response that falls due from cycle n+2 on
+is not given. ``node_rst_n`` resets only the outstanding-read flag, in
+cycles n+2 to m+2 of its own samples.
 
 The register side sees the core reset as the core logic's own reset level
 (cycles n+2 to m+2 of ``rst_n``), sampled at its ``axi_clk`` edges. While it
 is seen, ``CTRL.ENABLE`` and ``KEY_STAGED`` are held at 0, and writes of
-``CTRL``, ``KEY_LO`` and ``KEY_HI`` are refused (section 6.3).
+``CTRL``, ``KEY_LO`` and ``KEY_HI`` are refused (section 6.3). Core state
+read through the register side keeps its old value in cycle n+2 and reads
+its reset value from n+3, and ``IDLE`` reads 0 from n+2 to m+3.
 
 7.2 Minimum Lengths
 -------------------

@@ -604,18 +604,22 @@ therefore delayed by at most one cycle by drain writes.
 When the core sees ``ENABLE`` low, the drain port stops accepting, and the
 lines already buffered are walked and leave as usual. The sweep begins once
 the buffer and the input register are empty, no walk or pass is in flight,
-the lanes and the parked register are empty, and a line is dirty. Once
-begun, it runs until no line is dirty. It steps a pointer over the 128 dirty
-bits, probes each dirty line, writes it back from the probe's S5 data and
-clears its dirty bit at that S5. Walks do not issue while the sweep runs. If
-``ENABLE`` is set again during the sweep, ``drain_ready`` rises and lines
-are accepted and grouped, but their walks start after the sweep ends.
+the lanes and the parked register are empty, and a line is dirty. The sweep
+begins only while the core sees ``ENABLE`` low. If ``ENABLE`` is set again
+before it begins, no sweep runs and the dirty lines stay until the next
+flush. Once begun, it runs until no line is dirty. It steps a pointer over
+the 128 dirty bits, probes each dirty line, writes it back from the probe's
+S5 data and clears its dirty bit at that S5. Walks do not issue while the
+sweep runs. If ``ENABLE`` is set again during the sweep, ``drain_ready``
+rises and lines are accepted and grouped, but their walks start after the
+sweep ends.
 
-``STATUS.IDLE`` reads 1 when no line is buffered, no pass, walk, fill, MAC
-write, pad or write-back is pending, no sweep is running, no line is dirty
-and the node port is idle. With ``ENABLE`` set and dirty lines in the cache
-it therefore reads 0. After the sweep the cache stays valid and clean, and
-setting ``ENABLE`` again resumes with it.
+``STATUS.IDLE`` reads 1 when no line is buffered, in the output stages or
+offered on the line port, no pass, walk, fill, MAC write, pad or write-back
+is pending, no sweep is running, no line is dirty and the node port is idle.
+With ``ENABLE`` set and dirty lines in the cache it therefore reads 0. After
+the sweep the cache stays valid and clean, and setting ``ENABLE`` again
+resumes with it.
 
 13. Reset of One Domain
 =======================
@@ -628,9 +632,9 @@ shadow key and region registers, the key powers, ``STARTED``, ``KEY_VALID``,
 lanes, the walk and the miss handler. The outstanding-read flag is kept
 (section 10.3). While the register side sees the core in reset, it holds
 ``CTRL.ENABLE`` and ``KEY_STAGED`` at 0 and refuses writes of ``CTRL``,
-``KEY_LO`` and ``KEY_HI``. A new key must therefore be written after the
-reset before ``ENABLE`` is accepted, so the tree never restarts under a key
-that was used before. The staging registers keep their values.
+``KEY_LO`` and ``KEY_HI``. ``ENABLE`` is accepted after any ``KEY_HI``
+write. The block does not compare keys, so software must write a key that
+was never used before. The staging registers keep their values.
 
 A reset of the register side alone (``axi_rst_n``) clears ``CTRL.ENABLE``,
 the staging registers (``KEY``, ``PROT_BASE``, ``TREE_BASE``),
@@ -649,11 +653,14 @@ may stay high across any reset of ``rst_n`` or ``axi_rst_n``.
 A failed fill check sets ``INTEGRITY_ERROR``, captures the node address of
 the first failure and raises ``irq``. The update unit halts in the cycle of
 its own failure, and the error stops new transfers on every port until a
-core reset. ``drain_ready``, ``node_rsp_ready`` and ``ks_req_valid`` fall,
-no new line is loaded into the line out register, and no new node request
-is made. A ``line_valid`` or ``node_req_valid`` that is already asserted
-stays asserted, with its data, until its handshake completes. A core reset
-withdraws every valid, whether or not an error is set.
+core reset. ``ks_req_valid`` is low from the first cycle in which
+``INTEGRITY_ERROR`` reads 1. From the second cycle in which
+``INTEGRITY_ERROR`` reads 1, ``drain_ready`` and ``node_rsp_ready`` are low,
+no new line is loaded into the line out register and no new node request is
+made, and a line may still be accepted in the first. A ``line_valid`` or
+``node_req_valid`` that is already asserted stays asserted, with its data,
+until its handshake completes. A core reset withdraws every valid, whether
+or not an error is set.
 
 15. MAC Engine and Hash
 =======================
@@ -663,12 +670,12 @@ x^64 + x^4 + x^3 + x + 1, where bit i is the coefficient of x^i:
 
   H = b0·K^8 + b1·K^7 + ... + b6·K^2 + b7·K
 
-The blocks b0 to b6 are node[447:0] in 64-bit pieces and b7 is
-``{30'b0, node block address}``. The key K is ``{KEY_HI, KEY_LO}``. Its powers
-K to K^8 are computed in lane 0, one product at a time, when the key is
-taken, and held in flops, so no product feeds back into the multiplier. They
-are ready 36 cycles after the key is loaded, and lines are not accepted
-before (``STATUS.READY``).
+The blocks b0 to b6 are node[447:0] in 64-bit pieces (block b_i is
+node[64i+63:64i]), and b7 is ``{30'b0, node block address}``. The key K is
+``{KEY_HI, KEY_LO}``. Its powers K to K^8 are computed in lane 0, one
+product at a time, when the key is taken, and held in flops, so no product
+feeds back into the multiplier. They are ready 36 cycles after the key is
+loaded, and lines are not accepted before (``STATUS.READY``).
 
 The pad is the keystream engine's answer to (node address, parent counter),
 the MAC is ``(H xor pad)[55:0]``, and the block does not know the keystream
