@@ -49,6 +49,14 @@ between the two as paths between related clocks and has no synchronizer, so
 a divider with any other phase relation is not allowed. Both clocks enter at
 the middle of the south edge.
 
+At the block's pins, each rising edge of ``axi_clk`` may arrive at most
+30 ps before or after the rising edge of ``clk`` that it falls on, at SS and
+at FF. A divider built from a register on ``clk`` puts that register's
+clock-to-output delay and its wire between the two pins, so the parent must
+balance the divider's output against the ``clk`` pin to within the figure.
+The ``func`` constraints carry it as uncertainty between the two clocks,
+30 ps above the common 40 ps of setup and 8 ps of hold.
+
 Under test the divider must be bypassed. In ``shift`` mode the tester drives
 ``axi_clk`` at 100 MHz in phase with ``clk`` (both at 10 ns), and the shift
 constraints define ``axi_clk`` on its own port. The divided clock would run
@@ -103,10 +111,10 @@ After power-on, the software programs the block in this order:
    and computes the key powers, and ``STATUS.READY`` then reads 1.
 
 The key and region registers must be written while ``ENABLE`` is 0. Once
-``ENABLE`` is 1, or the first walk has started (``STATUS.STARTED`` = 1), they
-are refused with SLVERR until a core reset. To stop, software clears
-``ENABLE`` and waits for ``STATUS.IDLE`` = 1, which means every dirty node
-has been written back.
+``ENABLE`` is 1, or the first line inside the region has been accepted
+(``STATUS.STARTED`` = 1), they are refused with SLVERR until a core reset.
+To stop, software clears ``ENABLE`` and waits for ``STATUS.IDLE`` = 1, which
+means every dirty node has been written back.
 
 A core reset alone (``rst_n``) may be asserted at any time. It starts a new
 tree and clears ``ENABLE``. Writes of ``CTRL``, ``KEY_LO`` and ``KEY_HI``
@@ -224,7 +232,8 @@ at which the parent may present the data at the block's pin, and an output
 budget is the time that the parent may take from the block's pin to its
 capturing register, setup included. Every minimum delay is 0, so an input
 must not change before the clock edge, and the block's outputs do not change
-before it.
+before it. The phase of ``axi_clk`` against ``clk`` at the clock pins is
+bounded as given in section 2.
 
 The budgets count from the mean arrival of the clock at the block's
 registers. The parent must therefore balance its own tree to that arrival,

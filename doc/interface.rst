@@ -424,16 +424,19 @@ while the core keeps its shadows.
 ------------------
 
 ``KEY_STAGED`` is set by a write of ``KEY_HI`` with any strobe set. It is
-cleared by ``axi_rst_n`` and held at 0 while the core is in reset. A write of
-``CTRL.ENABLE`` = 1 is refused unless ``KEY_STAGED`` or ``KEY_VALID`` is 1.
-When the core sees ``ENABLE`` rise while ``STARTED`` is 0 and ``KEY_STAGED``
-is 1, it copies ``KEY``, ``PROT_BASE`` and ``TREE_BASE`` into its shadows,
-sets ``KEY_VALID`` and computes the key powers. A rise in the cycle in which
-the first walk starts does not load. A rise without a staged key keeps the
-shadows. ``STARTED`` is set when the first walk's leaf pass issues.
+cleared by ``axi_rst_n`` and held at 0 while the core is in reset. A write
+of ``CTRL.ENABLE`` = 1 is refused unless ``KEY_STAGED`` or ``KEY_VALID`` is
+1. When the core sees ``ENABLE`` rise while ``STARTED`` is 0 and
+``KEY_STAGED`` is 1, it copies ``KEY``, ``PROT_BASE`` and ``TREE_BASE`` into
+its shadows, sets ``KEY_VALID`` and computes the key powers. A rise without
+a staged key keeps the shadows. ``STARTED`` is set two ``clk`` cycles after
+the drain port accepts the first line inside the region, ahead of that
+line's walk.
 
 The staging registers can be written only while ``ENABLE`` is 0 and
-``STARTED`` is 0, so they are stable at every rise that loads them.
+``STARTED`` is 0, so they are stable at every rise that loads them. A line
+that the drain port accepts after ``ENABLE`` falls (section 3) has set
+``STARTED`` before the first staging write after the fall is answered.
 
 6.3 Responses
 -------------
@@ -670,9 +673,9 @@ as given in the table below, or the order is stated to be free.
        ``STATUS``. A ``CTRL`` write with ``wstrb[0]`` = 0 is OKAY and leaves
        ``ENABLE`` as it is. A ``KEY_HI`` write with every strobe 0 is OKAY
        and leaves ``KEY_STAGED`` as it is.
-   * - Key or region write while ``ENABLE`` = 1 or after the first walk
-     - SLVERR, no effect. Before ``ENABLE`` is set and before the first
-       walk, the write is taken at the next ``ENABLE`` rise.
+   * - Key or region write while ``ENABLE`` = 1 or ``STARTED`` = 1
+     - SLVERR, no effect. A write answered OKAY is taken at the next
+       ``ENABLE`` rise.
    * - ``REGION_ERROR`` set and cleared at one ``clk`` edge
      - The set wins.
    * - Integrity error while a line or node request is offered

@@ -87,7 +87,11 @@ end at flops and are timed as paths between related clocks, with no
 synchronizer. The crossing carries 136 bits. Toward the core go the
 programming registers, the clear of ``REGION_ERROR`` and the read word
 select, and back come one 32-bit read word, three status levels and the core
-reset. No pulse crosses from ``clk`` to ``axi_clk``.
+reset. No pulse crosses from ``clk`` to ``axi_clk``. At the pins an
+``axi_clk`` edge may lie up to 30 ps before or after its ``clk`` edge
+("Todi-ITDB Integration", section 2), and the ``func`` constraints add that
+phase to the uncertainty of every path between the two clocks, for 70 ps of
+setup and 38 ps of hold uncertainty.
 
 3.2 Reset Registers
 -------------------
