@@ -26,11 +26,12 @@ nearest the size estimate (section 17.1). The ports and registers are
 specified in "Todi-ITDB Ports and Registers", and the rules for the
 neighbouring blocks in "Todi-ITDB Integration".
 
-RTL frozen at d6742e2, the commit that set one lane. All twelve testbench
-runs pass on it, and their coverage and mutants are given in section 19.
-The testbench on the synthesized and routed netlists was last run on the
-two-lane RTL of run ``route_third``. A later RTL change needs a reason from
-a report, a review or a failing test.
+RTL frozen at 7c3dd80, which keeps the line port at one line every two
+cycles after a stall and sets ``STARTED`` from the first line inside the
+region (section 11.4, and "Todi-ITDB Ports and Registers", section 6.2).
+All twelve testbench runs pass on it, and their coverage and mutants are
+given in section 19. A later RTL change needs a reason from a report, a
+review or a failing test.
 
 2. Units
 ========
@@ -1732,6 +1733,8 @@ test and every cycle.
   at 1. Lines outside the region carry version 0.
 * ``line_valid`` and ``node_req_valid`` hold their data until taken, and no
   read is issued while one is outstanding.
+* No line handshake follows another in the next cycle ("Todi-ITDB Ports and
+  Registers", section 3).
 * Every write-back above the leaves carries the MAC for the sum of its own
   counters, which is its parent counter.
 * No handshake completes and every valid and ready output is low while the
@@ -1808,6 +1811,11 @@ checks of section 19.1.
        requests. With the line port held, a group's first entry is reused
        by a new group while a versioned member still waits in the buffer,
        with that member at every entry, and the member keeps its version.
+       Then, after a core reset, the line-rate test (``+test=line_rate``
+       alone): in eight rounds four hitting lines wait behind a held line
+       port for 280 to 332 cycles, so that the line out register and E1
+       both hold a line, and ``line_ready`` then rises and stays high. All
+       four lines leave, at least two cycles apart.
    * - ``+test=region``
      - Lines outside the region, ``REGION_ERROR`` and its W1C with strobes,
        the region edges, lines behind a miss, a clear against a set at 15
@@ -1821,6 +1829,15 @@ checks of section 19.1.
      - Reset values, DECERR and SLVERR rules, protection, strobes, the three
        orders of AW and W, a read and a write in one cycle, key and region
        writes after the start, and resets between staging and ``ENABLE``.
+       Then the staging-write race (``+test=staging_race`` alone):
+       ``CTRL`` = 0 in ``axi_clk`` cycle t0, the first line inside the
+       region offered for acceptance in ``clk`` cycle 2t0 to 2t0+8, and a
+       write of ``TREE_BASE``, ``KEY_HI`` or ``KEY_LO`` with its handshakes
+       in ``axi_clk`` cycle t0+3 to t0+5, each of the 81 cases after a core
+       reset. A write answered OKAY must be in use after the next
+       ``ENABLE`` rise (node addresses and MACs), and one answered SLVERR
+       must leave the old value in use. With no line accepted, the write
+       must be answered OKAY.
    * - ``+test=reset_mid``
      - Each reset alone in random traffic under back-pressure (section 19.3).
    * - ``+test=reset_min``
@@ -1846,7 +1863,8 @@ table says.
      - Seen to fail
    * - ``make two-lane``
      - ``NUM_MULTIPLIERS`` = 2 with the workload and unshared runs shortened
-       (``+short``) and the misses run, figures against 8, 24 and 8 cycles
+       (``+short``), the misses, line_rate and staging_race runs, figures
+       against 8, 24 and 8 cycles
      - With ``SHARED_LIMIT=5``
    * - ``make pad-fault``
      - ``+test=workload +short`` passes, and with ``+pad_fault_bit=50``,

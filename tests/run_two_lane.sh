@@ -28,7 +28,7 @@ fi
 
 # Runs
 status=0
-for run in "+test=workload +short" "+test=unshared +short" "+test=misses"; do
+for run in "+test=workload +short" "+test=unshared +short" "+test=misses" "+test=line_rate" "+test=staging_race"; do
   log="$build/$(echo "$run" | tr -d '+' | tr ' =' '__').log"
   "$build/two_lane_sim" $run +period_ns=1.25 > "$log" 2>&1
   last=$(grep -v '^- ' "$log" | grep -v '^$' | grep -v '^SIGNOFF' | tail -n 1)
