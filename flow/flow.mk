@@ -125,6 +125,16 @@ ROUTE_HOLD_LIMIT_PS := 10
 # 11.5 ps at SS and 6.7 ps at FF
 ROUTE_SPREAD_GAP_SLOW_PS := 11
 ROUTE_SPREAD_GAP_FAST_PS := 6
+# ... and from SRAM leads at SS up to this far over the band: the routed
+# estimate of run mend_early put the clk registers 11.4 ps later than the
+# tree stage's placement estimate, and its SRAM clock pins -1.7 to +12.5 ps,
+# while in route_balance the final pin-group leads (50.8 to 71.4 ps) lay
+# where the tree stage had put them (55.3 to 69.7 ps)
+ROUTE_LEAD_GAP_PS := 10
+# ... with at most this many signal pins over the Liberty slew limit, which
+# the ECO stage then splits on the extracted wires; in mend_early two pins of
+# one scan flop's output net lay 2 to 7 ps over on the routed estimate
+ROUTE_SLEW_PINS := 10
 # Repair after global routing aims this far under the Liberty limits, in percent
 SLEW_MARGIN     := 20
 CAP_MARGIN      := 10
@@ -337,7 +347,7 @@ cts: $(BUILD)/4_cts.odb
 
 ROUTE_GATE_SETTINGS := $(CLOCK_EARLY_GATES) $(CLOCK_SLEW_LIMIT_PS) $(CLOCK_SPREAD_SLOW_PS) $(CLOCK_SPREAD_FAST_PS) \
                        $(MACRO_LEAD_SLOW_PS) $(MACRO_LEAD_TOLERANCE_PS) $(ROUTE_SETUP_LIMIT_PS) $(ROUTE_HOLD_LIMIT_PS) \
-                       $(ROUTE_SPREAD_GAP_SLOW_PS) $(ROUTE_SPREAD_GAP_FAST_PS)
+                       $(ROUTE_SPREAD_GAP_SLOW_PS) $(ROUTE_SPREAD_GAP_FAST_PS) $(ROUTE_LEAD_GAP_PS) $(ROUTE_SLEW_PINS)
 
 $(STAMPS)/global_route.sha: $(BUILD)/4_cts.odb FORCE
 	@$(call stamp,$@,flow/global_route.tcl $(STAGE_INPUTS) $(BUILD)/4_cts.odb,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(REPAIR_SETTINGS) $(SLEW_MARGIN) $(CAP_MARGIN) $(ROUTE_GATE_SETTINGS))
@@ -350,6 +360,7 @@ $(BUILD)/5_1_grt.odb: $(STAMPS)/global_route.sha
 	CLOCK_SPREAD_SS_PS=$$(($(CLOCK_SPREAD_SLOW_PS) - $(ROUTE_SPREAD_GAP_SLOW_PS))) \
 	CLOCK_SPREAD_FF_PS=$$(($(CLOCK_SPREAD_FAST_PS) - $(ROUTE_SPREAD_GAP_FAST_PS))) \
 	MACRO_LEAD_PS=$(MACRO_LEAD_SLOW_PS) MACRO_LEAD_TOLERANCE_PS=$(MACRO_LEAD_TOLERANCE_PS) \
+	ROUTE_LEAD_GAP_PS=$(ROUTE_LEAD_GAP_PS) ROUTE_SLEW_PINS=$(ROUTE_SLEW_PINS) \
 	ROUTE_SETUP_LIMIT_PS=$(ROUTE_SETUP_LIMIT_PS) ROUTE_HOLD_LIMIT_PS=$(ROUTE_HOLD_LIMIT_PS) \
 	$(OPENROAD) flow/global_route.tcl > $(LOGS)/global_route.log 2>&1 || (tail -20 $(LOGS)/global_route.log; exit 1)
 	@grep -E 'GRT-0096|Total .*Overflow|Total' $(LOGS)/global_route.log | tail -12

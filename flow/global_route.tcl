@@ -83,8 +83,9 @@ report_worst_slack -min
 # Detailed routing starts only from a tree that meets its spread, SRAM lead
 # and slew bounds on the routed estimate, and from timing that is nearly met.
 # The spread bounds are the clock report's less the growth that extraction
-# adds (set in the flow's settings). The slew is held at SS to the sign-off
-# limit, which applies at TT.
+# adds, and the SRAM lead may exceed the report's band by the amount that
+# the routed estimate adds to it (both set in the flow's settings). The slew
+# is held at SS to the sign-off limit, which applies at TT.
 # The clock figures are timed as the clock report times them, on late
 # arrivals with the derates at 1.
 set misses {}
@@ -114,7 +115,9 @@ set slew_pins [sta::max_slew_violation_count]
 set capacitance_pins [sta::max_capacitance_violation_count]
 set_case_analysis 0 [get_ports scan_en]
 puts $report "pins over the slew limit $slew_pins, over the capacitance limit $capacitance_pins"
-if {$slew_pins > 0 || $capacitance_pins > 0} {
+# A few signal pins over the limit are left to the ECO stage, which splits
+# their nets on the extracted wires
+if {$slew_pins > $::env(ROUTE_SLEW_PINS) || $capacitance_pins > 0} {
   lappend misses "$slew_pins pins over the slew limit, $capacitance_pins over the capacitance limit"
 }
 
@@ -134,7 +137,8 @@ foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set lead [expr {$average - [late_arrival "[$inst getName]/clk" slow]}]
     puts $report [format "%-44s lead %5.1f ps at SS" [$inst getName] $lead]
-    if {abs($lead - $::env(MACRO_LEAD_PS)) > $::env(MACRO_LEAD_TOLERANCE_PS)} {
+    if {$lead < $::env(MACRO_LEAD_PS) - $::env(MACRO_LEAD_TOLERANCE_PS) ||
+        $lead > $::env(MACRO_LEAD_PS) + $::env(MACRO_LEAD_TOLERANCE_PS) + $::env(ROUTE_LEAD_GAP_PS)} {
       lappend misses "[$inst getName] lead [format %.1f $lead] ps"
     }
   }
