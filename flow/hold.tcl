@@ -61,17 +61,26 @@ proc slew_violators {} {
   return $pins
 }
 
-# Each net with a pin over the limit gets a buffer at the centre of its
-# failing loads, driving the loads nearer to that centre than to the driver.
-# The estimates that repair_design uses after routing can miss the resistance
-# of a long routed net, so these nets are split on the extracted wires.
+# Each net with a pin over the limit gets a buffer halfway from its driver to
+# the centre of its failing loads, driving the loads nearer to that centre
+# than to the driver, so that each half of the long wire has a driver of its
+# own. The estimates that repair_design uses after routing can miss the
+# resistance of a long routed net, so these nets are split on the extracted
+# wires.
 proc split_slew_nets {pins stage} {
   set block [ord::get_db_block]
   set micron [$block getDbUnitsPerMicron]
+  # The timer prints instance names without the escapes that the database
+  # keeps in them, so the pins are looked up through the timer
   set nets [dict create]
   foreach name $pins {
-    set iterm [$block findITerm $name]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+    set pin [get_pins -quiet $name]
+    if {![llength $pin]} {
+      puts "split_slew_nets: $name is not a cell pin"
+      continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {[$iterm getNet] ne "NULL"} {
       dict lappend nets [[$iterm getNet] getName] $iterm
     }
   }
@@ -88,7 +97,7 @@ proc split_slew_nets {pins stage} {
         lappend loads $iterm
       }
     }
-    if {$driver eq "NULL" || [llength $loads] < 2} {
+    if {$driver eq "NULL" || ![llength $loads]} {
       puts "split_slew_nets: $name left alone, [llength $loads] loads"
       continue
     }
@@ -124,7 +133,7 @@ proc split_slew_nets {pins stage} {
       }
     }
     set cell [expr {[llength $group] > 16 ? "BUFx8_ASAP7_75t_R" : "BUFx4_ASAP7_75t_R"}]
-    set location [list [expr {double($centre_x) / $micron}] [expr {double($centre_y) / $micron}]]
+    set location [list [expr {($centre_x + $driver_x) / 2.0 / $micron}] [expr {($centre_y + $driver_y) / 2.0 / $micron}]]
     if {[catch {insert_buffer -load_pins $group -net $name -buffer_cell $cell -location $location \
                   -buffer_name ${stage}_slew -net_name ${stage}_slew_net} message]} {
       puts "split_slew_nets: $name not split: $message"
