@@ -704,6 +704,19 @@ Integrity-Tree Drain Buffer", section 16.
        37.5 ps at FF, E 33.7 and 23.8 ps, SRAM pin-group leads 50.8 to
        71.4 ps at SS). Setup +25.0 ps, hold +10.0 ps, 4,920 hold buffers,
        10,754.8 um2, 54.4 mW at TT.
+   * - Run ``mend_early`` (``make signoff SIGNOFF_ARGS=--record`` from an
+       empty build folder at 73293cc: mended line port and ``STARTED``,
+       30 ps clock phase)
+     - Stopped at global route on SRAM leads of 75.7 to 83.4 ps and two
+       pins over the slew limit. Its routed database, with the ECO and final
+       stages of 7157886, passed electrical, slack, structure, equivalence,
+       the netlist testbench, power (54.2 mW) and IR drop; 4,998 hold
+       buffers.
+   * - Run ``route_mend`` (the same from an empty build folder at 5443157,
+       checkout moved to 7157886 before the ECO stage)
+     - Passed global route (spread 39.4 and 28.9 ps) and detailed routing
+       (no marker after 14 passes). Not finished when this table was
+       written.
    * - Run ``route_fix`` (flow at 1c73335 from the tree stage's timing
        repair to global route, on ``route_release``'s tree-stage databases)
      - Global route passed its stop with no pin over the slew or capacitance

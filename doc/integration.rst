@@ -36,8 +36,8 @@ views that ``make handoff`` builds are listed below.
      - The block's constraints, whose input and output delays are the port
        budgets of section 8
 
-The views on hand were built from run ``route_third``, which has two hash
-lanes. The one-lane block has not been routed yet.
+The views are built from the final database of the run that the README
+names.
 
 2. Clocks
 =========

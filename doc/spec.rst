@@ -1510,21 +1510,26 @@ data path makes up the difference.
 17.9 Engineering Change
 -----------------------
 
-The routed database passes through one ECO stage (``make eco``), which
-edits no clock net. It reads the parasitics extracted from the routed
-database at SS, TT and FF, buffers each output port that has no buffer
-beside its pin, and repairs slew, capacitance, setup and hold at the three
-corners with 10 ps of margin, taking hold buffers from the RVT buffers
-alone. Only the cells that it added or resized are legalized, and every
-net whose pins changed is routed again. The stage log counts the nets that
-detailed routing routes again and the markers it leaves. When the router
-stops with DRT-1231 (a pin without an access point) on a net that the ECO
-did not touch, the stage destroys that net's wires and routes again, up to
-six times. When the route leaves markers, a stage of its own
-(``flow/eco_route.tcl``) routes the database again in a new session: in
-run ``route_release`` the ECO session's router, after two such stops, left
-147 markers that its last 16 passes no longer worked on, and a new
-session's router cleared them in one pass.
+The routed database passes through one ECO stage (``make eco``), which edits
+no clock net. It reads the parasitics extracted from the routed database at
+SS, TT and FF, buffers each output port that has no buffer beside its pin,
+and repairs slew, capacitance, setup and hold at the three corners with 10
+ps of margin, taking hold buffers from the RVT buffers alone. Each net with
+a pin over the slew limit on the extracted wires, with ``scan_en`` free,
+first gets a buffer halfway from its driver to the centre of its failing
+loads, which drives the loads nearer to that centre. The stage's later
+repair times changed nets on Steiner estimates, which miss the resistance of
+a long routed net (run record "Route: the line-port and staging mends laid
+out and signed"). Only the cells that it added or resized are legalized, and
+every net whose pins changed is routed again. The stage log counts the nets
+that detailed routing routes again and the markers it leaves. When the
+router stops with DRT-1231 (a pin without an access point) on a net that the
+ECO did not touch, the stage destroys that net's wires and routes again, up
+to six times. When the route leaves markers, a stage of its own
+(``flow/eco_route.tcl``) routes the database again in a new session: in run
+``route_release`` the ECO session's router, after two such stops, left 147
+markers that its last 16 passes no longer worked on, and a new session's
+router cleared them in one pass.
 
 Release 1.0 edited the routed clock tree in three ECO passes (delay
 buffers, clock gates moved up the tree, SRAM branches resized). Those edits

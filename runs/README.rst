@@ -59,6 +59,11 @@ route_balance      clock tree    +38.6      0         +3.0   n/a          n/a   
 route_balance      global route  +13.6      0         -1.0   0            n/a      10,905.5  76,525     4,790
 route_balance      routed        -23.2      n/a       -0.2   0            0        n/a       n/a        4,790
 route_balance      ECO           +25.0      0         +10.0  0            0        10,754.8  76,670     4,920
+mend_early         clock tree    +76.7      0         +8.7   n/a          n/a      10,826.5  75,877     4,559
+mend_early         global route  stopped    stopped   +3.1   0            n/a      n/a       n/a        n/a
+route_mend         clock tree    +76.7      0         +8.7   n/a          n/a      10,826.5  75,877     4,559
+route_mend         global route  +38.0      0         -1.3   0            n/a      10,888.7  76,530     n/a
+route_mend         routed        +45.4      n/a       +1.6   0            0        n/a       n/a        n/a
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -89,6 +94,8 @@ balance_both       global route  36.5       32.8
 route_balance      clock tree    32.6       30.1
 route_balance      global route  34.2       31.0
 route_balance      final         39.4       37.5
+mend_early         global route  42.5       27.8
+route_mend         global route  39.4       28.9
 =================  ============  =========  =========
 
 ``route_tree2`` is the full flow from an empty build folder at df8dc8c,
@@ -113,6 +120,14 @@ row gives the sign-off run's slack (worst over SS, TT and FF) and area on
 that final database, which kept 147 markers of the ECO's route. Its
 sign-off ended in SIGNOFF FAIL on slew alone, and its clock report failed
 (section 7.6 there). Instances are those of the cell audit plus the taps.
+
+``mend_early`` is ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder at 73293cc, with the mended RTL and the 30 ps phase between
+the clocks; it stopped at global route on three SRAM leads and two slew
+pins. ``route_mend`` is the same from an empty build folder at 5443157,
+whose stop allows for both; its checkout moved to 934fa1e and then 7157886
+before the ECO stage, and it was still in its ECO stage when this table
+was written (``route_mend.rst``).
 
 ``route_fix`` is the flow at 1c73335, which repairs slew with ``scan_en``
 free, from the tree stage's timing repair to global routing, on a copy of
@@ -211,6 +226,9 @@ flow.
   branch, hold buffers by cause at each stage, the drain port buffers of
   the ECO, and the hold gap between estimated and extracted wires at FF;
   then the tree of release 1.1 built at the tree stage (run ``route_tree``).
+- ``route_mend.rst``: the line-port and staging mends and the 30 ps clock
+  phase laid out, the stop of ``mend_early`` at global route, and the ECO
+  stage's slew split (run ``route_mend``).
 
 ``signoff.csv`` is written by ``signoff run --record`` (through ``make
 signoff SIGNOFF_ARGS=--record``) and holds the main figures of the last full

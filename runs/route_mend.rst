@@ -1,0 +1,138 @@
+===========================================================
+Route: the line-port and staging mends laid out and signed
+===========================================================
+
+1. Change
+=========
+
+Three changes reach the layout. The line out register loads only while it
+is empty, so that the line port keeps one line every two cycles after a
+stall (a443d8c). ``STARTED`` is set from a line inside the region in the
+input register, ahead of its walk, so that a staging write answered OKAY
+is never passed over at the next ``ENABLE`` rise (7c3dd80). The functional
+constraints add 30 ps of phase between ``clk`` and ``axi_clk`` at the pins
+to every path between the two clocks, for 70 ps of setup and 38 ps of hold
+uncertainty (1fd2d06). The ECO stage also splits the nets that the
+extracted wires put over the slew limit (73293cc, 934fa1e).
+
+2. Run mend_early: stop at global route
+=======================================
+
+``mend_early`` is ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder at 73293cc, the first commit with all three changes. It
+stopped at the check ahead of detailed routing:
+
+.. code-block:: text
+
+   global_route: not ready for detailed routing: 2 pins over the slew limit,
+   0 over the capacitance limit; u_counter_cache.u_data_high0.u_macro lead
+   83.4 ps; u_counter_cache.u_data_high1.u_macro lead 76.5 ps;
+   u_counter_cache.u_data_low1.u_macro lead 75.7 ps
+
+The tree itself was in its bounds: a spread of 42.5 ps at SS and 27.8 ps at
+FF against the stop's 49 and 34 ps, and clock slew at most 50.7 ps. The
+routed estimate put the ``clk`` registers 11.4 ps later than the tree
+stage's placement estimate (460.1 against 448.7 ps at SS), while the SRAM
+clock pins moved by -1.7 to +12.5 ps, so six SRAM leads grew by 3 to 13 ps.
+In ``route_balance`` the final pin-group leads (50.8 to 71.4 ps) lay where
+the tree stage had put them (55.3 to 69.7 ps). The stop now lets the SRAM
+lead exceed the clock report's band by 10 ps (``ROUTE_LEAD_GAP_PS``); the
+clock report on the final database still holds the band itself.
+
+The two pins were the loads of one scan flop's output net
+(``s5_node[182]_reg/QN``, an ``SDFHx1`` with a 70 um wire and 22.5 fF), at
+321.9 and 327.0 ps against 320 ps on the routed estimate and under the
+limit on placement estimates. The stop now leaves up to 10 such pins to the
+ECO stage (``ROUTE_SLEW_PINS``), which splits their nets on the extracted
+wires (section 3).
+
+3. ECO slew split
+=================
+
+The ECO stage lists the pins over the slew limit at SS, TT and FF from the
+timer's violator report on the extracted parasitics, with ``scan_en``
+free, and gives each such net a buffer halfway from its driver to the
+centre of its failing loads, driving the loads nearer to that centre than
+to the driver. A line of the report that it does not read stops the stage.
+
+A trial ran the ECO stage of 73293cc on ``mend_early``'s routed database
+(its global-route database routed as it was). Of the 54 pins over the limit
+at SS it split only the nets of 12: the timer prints instance names without
+the escapes that the database keeps (``g_entry[29]`` against
+``g_entry\[29\]``), so the 42 test-enable pins of the clock-gate clones were
+not found. The pins are now looked up through the timer (934fa1e), and all
+54 map to 13 nets: three scan-enable nets of 34 to 67 loads, four nets of
+one load that run 180 to 198 um from a ``BUFx3``, and six data nets. The
+trial at 934fa1e split 14 nets with 221 cells added, and the sign-off
+command's electrical check then passed on the final database (13 of 13
+items, every corner and mode), as did slack (36 of 36), parasitics,
+corners, crossings, placement, grid and LVS. The trial's sign-off run was
+stopped before its end.
+
+The same trial failed three other checks on one cause:
+
+.. code-block:: text
+
+   FAIL  structure    fail loop: 1 combinational loops not listed under
+                      [[allow]] what = "loop": (eco_output_scan_out_9_)
+                      fail drivers: 1 nets with drivers that can fight ...: scan_out[9]
+   FAIL  equiv        fail registers: 1 of 13254 registers' next states differ
+                      from the synthesised netlist: u_line_egress.staged_version[25]_reg
+   ERROR power        the workload test=workload fails on the final netlist
+
+The ECO stage gives each output port whose net also feeds logic a buffer
+of its own, and moves the port to the buffer's new net. The net left behind
+it, which the repair before the ECO had named ``scan_out[9]``, kept that
+name, and the netlist writer joined it to the port, so the port had two
+drivers and the last register of chain 9 read back its own port. The
+database itself was connected as intended. The final stage now renames a
+net that keeps the name of a port it no longer drives (7157886); the
+netlist written from the trial's database then has one driver on
+``scan_out[9]``.
+
+4. Run route_mend
+=================
+
+``route_mend`` is ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder at 5443157, which holds the global-route stop of section 2.
+The checkout was moved to 934fa1e during detailed routing, before the ECO
+stage's inputs were read, so the ECO stage and everything after it ran
+with the split of section 3. Every stage before the ECO ran at 5443157.
+
+Its tree stage gave the figures of ``mend_early`` digit for digit
+(``cts_summary.txt``: setup +76.7 ps, hold +8.7 ps, 75,877 cells, 4,559
+hold buffers). Global route did not repeat ``mend_early`` exactly: setup
++38.0 ps and hold -1.3 ps, a spread of 39.4 ps at SS and 28.9 ps at FF,
+SRAM leads of 60.2 to 79.7 ps and four pins over the slew limit, so it
+passed the stop of section 2. Detailed routing at 12 threads reached no
+marker after its fourteenth pass, in 1 h 04 min:
+
+=========  ======  =====  =====  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Pass       0       1      2      3    4    5   6   7   8   9   10  11  12  13
+=========  ======  =====  =====  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==
+Markers    38,712  9,627  8,024  579  108  54  51  50  50  14  11  11  22  0
+=========  ======  =====  =====  ===  ===  ==  ==  ==  ==  ==  ==  ==  ==  ==
+
+On the extracted wires the ECO stage read setup +45.4 ps at SS (+241.8 at
+TT, +281.5 at FF), hold +4.0, +6.7 and +1.6 ps, and 47 pins over the slew
+limit. It split 11 nets and added 170 cells. Its detailed route stopped
+three times on DRT-1231, each time on a pin of a net that it had not
+touched, and routed again after destroying those nets' wires.
+
+5. Not done
+===========
+
+- ``route_mend`` had not finished when this record was written: its ECO
+  route, final database, hand-off views, sign-off and own checks are not
+  recorded here, and nothing above says that the mended block signs off.
+- The trial of section 3 is not a run of the flow from one checkout: its
+  global-route database is the one that ``mend_early`` wrote at its stop.
+  Its sign-off was run in two parts, and the bench, mutant, RTL, macro,
+  routing, DRC, clock, constraint and exception checks were not run on it.
+- Hold buffers: 4,559 at the tree stage and 4,998 on the trial's final
+  database (3,199 on input ports, 1,081 on scan inputs, 718 between
+  registers), against 4,136 and 4,920 in ``route_balance``. The 30 ps phase
+  of the crossing paths adds to them. The target of at most 4,000 is still
+  missed.
+- Power at TT on the trial's final database is 54.2 mW, over release
+  1.0's 52.6 mW.

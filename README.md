@@ -18,13 +18,29 @@ between them, and the hash lane and node port in the north band.
 ## Status
 
 Release 1.0 (commit 5a06c1c, tag `v1.0`) is the released design, and it
-stays so until release 1.1 signs off. Release 1.1 rebuilds the clock tree
-at the tree stage and recovers the hold buffers that the spread of 1.0
-cost. Its flow is on main. Its latest run through sign-off, `route_balance`
-from an empty build folder at 543c076, passes the clock report and all six
-own checks but ends in SIGNOFF FAIL on the slew of 14 scan-enable pins, so
-release 1.1 is not cut. The section "Release 1.1" below gives what it has
-reached.
+stays so until a later release signs off. It has two port faults that the
+RTL on main mends (RTL frozen at 7c3dd80). After a stall with `line_ready`
+low, the line port could hand over two lines in consecutive cycles, against
+one line every two cycles. A staging write answered OKAY in the cycles in
+which the first line inside the region was being taken could be passed
+over at the next `ENABLE` rise. `STARTED` is now set from that line, ahead
+of its walk. The functional constraints now also bound the phase of
+`axi_clk` against `clk` at the pins to 30 ps either way, at SS and FF,
+which paths between the two clocks take as uncertainty.
+
+The mended RTL and constraints have not yet signed off. Run `route_mend`
+(`make signoff SIGNOFF_ARGS=--record` from an empty build folder at
+5443157) passed global route and detailed routing and was in its ECO
+stage at the time of writing; the checkout moved to 7157886 before the ECO
+and final stages, so it is no release candidate for 1.1. A trial on the
+routed database of the first run, `mend_early`, with the ECO and final
+stages of 7157886, passed the sign-off checks that it ran: electrical,
+slack (36 of 36 items), structure, equivalence, the testbench on both
+netlists, power (54.2 mW at TT) and IR drop among them. The bench, mutant,
+RTL, macro, routing, DRC, clock, constraint and exception checks were not
+run on it (run record `runs/route_mend.rst`). The figures of the table below are still those of
+release 1.0. Release 1.1 rebuilds the clock tree at the tree stage and is
+not cut (section "Release 1.1").
 
 ### Release 1.0
 
