@@ -88,7 +88,7 @@ drivers and the last register of chain 9 read back its own port. The
 database itself was connected as intended. The final stage now renames a
 net that keeps the name of a port it no longer drives (7157886); the
 netlist written from the trial's database then has one driver on
-``scan_out[9]``.
+``scan_out[9]``. The trial's routed layout is ``layout_mend_trial.png``.
 
 4. Run route_mend
 =================
@@ -99,7 +99,8 @@ The checkout was moved to 934fa1e during detailed routing, before the ECO
 stage's inputs were read, so the ECO stage and everything after it ran
 with the split of section 3. Every stage before the ECO ran at 5443157.
 
-Its tree stage gave the figures of ``mend_early`` digit for digit
+Its placement (``placed_route_mend.png``) and tree stage gave the figures
+of ``mend_early`` digit for digit
 (``cts_summary.txt``: setup +76.7 ps, hold +8.7 ps, 75,877 cells, 4,559
 hold buffers). Global route did not repeat ``mend_early`` exactly: setup
 +38.0 ps and hold -1.3 ps, a spread of 39.4 ps at SS and 28.9 ps at FF,
