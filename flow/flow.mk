@@ -423,14 +423,14 @@ $(BUILD)/6_eco.odb: $(STAMPS)/eco.sha
 	@cat $(REPORTS)/eco_summary.txt
 
 $(STAMPS)/eco_route.sha: $(BUILD)/6_eco.odb FORCE
-	@$(call stamp,$@,flow/eco_route.tcl $(BUILD)/6_eco.odb $(REPORTS)/eco_drc.rpt,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION))
+	@$(call stamp,$@,flow/eco_route.tcl $(BUILD)/6_eco.odb $(REPORTS)/eco_drc.rpt,$(SIGNAL_LAYERS) $(CLOCK_LAYERS) $(FILL_CELLS) threads=$(ROUTE_THREADS) iterations=$(ROUTE_END_ITERATION) retries=$(ECO_ROUTE_RETRIES))
 
 # Markers that the ECO stage's router left are routed again in a new session
 $(BUILD)/6_eco_route.odb: $(STAMPS)/eco_route.sha
 	@echo "eco route: $@"
 	@INPUT=$(BUILD)/6_eco.odb RESULT=$@ ECO_DRC=$(REPORTS)/eco_drc.rpt REPORT_DIR=$(REPORTS) \
 	SIGNAL_LAYERS=$(SIGNAL_LAYERS) CLOCK_LAYERS=$(CLOCK_LAYERS) END_ITERATION=$(ROUTE_END_ITERATION) \
-	FILL_CELLS="$(FILL_CELLS)" \
+	FILL_CELLS="$(FILL_CELLS)" ROUTE_RETRIES=$(ECO_ROUTE_RETRIES) \
 	openroad -no_init -exit -threads $(ROUTE_THREADS) flow/eco_route.tcl > $(LOGS)/eco_route.log 2>&1 || (tail -20 $(LOGS)/eco_route.log; exit 1)
 	@grep '^eco_route:' $(LOGS)/eco_route.log
 
