@@ -714,9 +714,11 @@ Integrity-Tree Drain Buffer", section 16.
        buffers.
    * - Run ``route_mend`` (the same from an empty build folder at 5443157,
        checkout moved to 7157886 before the ECO stage)
-     - Passed global route (spread 39.4 and 28.9 ps) and detailed routing
-       (no marker after 14 passes). Not finished when this table was
-       written.
+     - Passed global route (spread 39.4 and 28.9 ps), detailed routing
+       (no marker after 14 passes) and the ECO stage (setup +45.4 ps, hold
+       +10.0 ps, 11 nets split for slew). The ECO route stage failed on
+       DRT-1231; resumed from it at d55d778, not finished when this table
+       was written.
    * - Run ``route_fix`` (flow at 1c73335 from the tree stage's timing
        repair to global route, on ``route_release``'s tree-stage databases)
      - Global route passed its stop with no pin over the slew or capacitance

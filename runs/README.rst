@@ -64,6 +64,7 @@ mend_early         global route  stopped    stopped   +3.1   0            n/a   
 route_mend         clock tree    +76.7      0         +8.7   n/a          n/a      10,826.5  75,877     4,559
 route_mend         global route  +38.0      0         -1.3   0            n/a      10,888.7  76,530     n/a
 route_mend         routed        +45.4      n/a       +1.6   0            0        n/a       n/a        n/a
+route_mend         ECO           +45.4      0         +10.0  0            312      n/a       n/a        n/a
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -126,8 +127,11 @@ build folder at 73293cc, with the mended RTL and the 30 ps phase between
 the clocks; it stopped at global route on three SRAM leads and two slew
 pins. ``route_mend`` is the same from an empty build folder at 5443157,
 whose stop allows for both; its checkout moved to 934fa1e and then 7157886
-before the ECO stage, and it was still in its ECO stage when this table
-was written (``route_mend.rst``).
+before the ECO stage. The ECO row gives the stage's own figures (changed
+nets on estimates) and the markers that its route left. The ECO route stage
+then failed on DRT-1231, and the run was resumed from that stage at
+d55d778; it had not finished when this table was written
+(``route_mend.rst``).
 
 ``route_fix`` is the flow at 1c73335, which repairs slew with ``scan_en``
 free, from the tree stage's timing repair to global routing, on a copy of

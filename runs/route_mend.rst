@@ -118,14 +118,31 @@ On the extracted wires the ECO stage read setup +45.4 ps at SS (+241.8 at
 TT, +281.5 at FF), hold +4.0, +6.7 and +1.6 ps, and 47 pins over the slew
 limit. It split 11 nets and added 170 cells. Its detailed route stopped
 three times on DRT-1231, each time on a pin of a net that it had not
-touched, and routed again after destroying those nets' wires.
+touched, and routed again after destroying those nets' wires. It ended
+with 312 markers, setup +45.4 ps and hold +10.0 ps (on estimates for the
+changed nets) and 3 pins over the slew limit on those estimates.
+
+The ECO route stage, which routes such a database again in a new session,
+then failed before its first pass:
+
+.. code-block:: text
+
+   [ERROR DRT-1231] Pin u_mac_engine.g_lane\[0\].result\[21\]_reg/SE does not have access point
+   Error: eco_route.tcl, 38 DRT-1231
+
+That stage had no retry. It now destroys the wires of the named pin's net
+and routes again, as the ECO stage does (d55d778). The run was resumed in
+the same build folder from that stage at d55d778, with the ECO database
+kept (``make -o build/todi_itdb/6_eco.odb signoff SIGNOFF_ARGS=--record``).
 
 5. Not done
 ===========
 
 - ``route_mend`` had not finished when this record was written: its ECO
-  route, final database, hand-off views, sign-off and own checks are not
-  recorded here, and nothing above says that the mended block signs off.
+  route after the resume, final database, hand-off views, sign-off and own
+  checks are not recorded here, and nothing above says that the mended
+  block signs off. The retry loop of the ECO route stage repeats the ECO
+  stage's, and the two are not yet one procedure.
 - The trial of section 3 is not a run of the flow from one checkout: its
   global-route database is the one that ``mend_early`` wrote at its stop.
   Its sign-off was run in two parts, and the bench, mutant, RTL, macro,

@@ -30,9 +30,11 @@ which paths between the two clocks take as uncertainty.
 
 The mended RTL and constraints have not yet signed off. Run `route_mend`
 (`make signoff SIGNOFF_ARGS=--record` from an empty build folder at
-5443157) passed global route and detailed routing and was in its ECO
-stage at the time of writing; the checkout moved to 7157886 before the ECO
-and final stages, so it is no release candidate for 1.1. A trial on the
+5443157) passed global route, detailed routing and the ECO stage (setup
++45.4 ps, hold +10.0 ps), then failed in the ECO route stage on DRT-1231.
+It was resumed from that stage at d55d778, whose stage routes again after
+such a stop, and had not finished at the time of writing. Its checkout
+moved before the ECO stage, so it is no release candidate. A trial on the
 routed database of the first run, `mend_early`, with the ECO and final
 stages of 7157886, passed the sign-off checks that it ran: electrical,
 slack (36 of 36 items), structure, equivalence, the testbench on both
