@@ -130,7 +130,8 @@ whose stop allows for both; its checkout moved to 934fa1e and then 7157886
 before the ECO stage. The ECO row gives the stage's own figures (changed
 nets on estimates) and the markers that its route left. The ECO route stage
 then failed on DRT-1231, and the run was resumed from that stage at
-d55d778; it had not finished when this table was written
+d55d778, which routed to no marker and wrote the final database; its
+sign-off had not finished when this table was written
 (``route_mend.rst``).
 
 ``route_fix`` is the flow at 1c73335, which repairs slew with ``scan_en``

@@ -134,13 +134,18 @@ That stage had no retry. It now destroys the wires of the named pin's net
 and routes again, as the ECO stage does (d55d778). The run was resumed in
 the same build folder from that stage at d55d778, with the ECO database
 kept (``make -o build/todi_itdb/6_eco.odb signoff SIGNOFF_ARGS=--record``).
+Its first attempt stopped on the same pin; the second, without that net's
+wires, left no marker. The final database and GDS followed, with the cell
+audit passing (SLVT 0.01% of the standard cells) and 5,235 hold buffers
+(3,437 on input ports, 1,081 on scan inputs, 717 between registers). The
+hand-off views and the sign-off run were still running when this record
+was written.
 
 5. Not done
 ===========
 
-- ``route_mend`` had not finished when this record was written: its ECO
-  route after the resume, final database, hand-off views, sign-off and own
-  checks are not recorded here, and nothing above says that the mended
+- ``route_mend`` had not finished when this record was written: its
+  hand-off views, sign-off and own checks are not recorded here, and nothing above says that the mended
   block signs off. The retry loop of the ECO route stage repeats the ECO
   stage's, and the two are not yet one procedure.
 - The trial of section 3 is not a run of the flow from one checkout: its

@@ -33,7 +33,9 @@ The mended RTL and constraints have not yet signed off. Run `route_mend`
 5443157) passed global route, detailed routing and the ECO stage (setup
 +45.4 ps, hold +10.0 ps), then failed in the ECO route stage on DRT-1231.
 It was resumed from that stage at d55d778, whose stage routes again after
-such a stop, and had not finished at the time of writing. Its checkout
+such a stop, routed to no marker and wrote the final database and GDS
+(5,235 hold buffers, cell audit passing). Its sign-off had not finished at
+the time of writing. Its checkout
 moved before the ECO stage, so it is no release candidate. A trial on the
 routed database of the first run, `mend_early`, with the ECO and final
 stages of 7157886, passed the sign-off checks that it ran: electrical,
