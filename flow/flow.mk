@@ -492,7 +492,7 @@ HANDOFF_VIEWS   := $(HANDOFF)/$(DESIGN).gds $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/
 
 $(HANDOFF)/$(DESIGN).gds: $(BUILD)/final.gds
 	@mkdir -p $(HANDOFF)
-	cp $< $@
+	cp $< $@.part && mv $@.part $@
 
 $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v &: $(BUILD)/final.odb
 	@mkdir -p $(HANDOFF)
@@ -503,7 +503,7 @@ $(HANDOFF)/$(DESIGN).lef $(HANDOFF)/$(DESIGN).v $(HANDOFF)/$(DESIGN)_physical.v 
 # Timing models take the functional constraints without the port driving cell
 $(HANDOFF)/views_func.sdc: $(SDC_FUNC)
 	@mkdir -p $(HANDOFF)
-	grep -v '^set_driving_cell' $< > $@
+	grep -v '^set_driving_cell' $< > $@.part && mv $@.part $@
 
 $(HANDOFF)/$(DESIGN)_%.lib $(HANDOFF)/$(DESIGN)_%.spef &: $(BUILD)/final.odb $(HANDOFF)/views_func.sdc
 	@INPUT=$(BUILD)/final.odb CORNER=$* CELL_LIBS="$(call corner_libs,$*)" MACRO_LIBS="$(MACRO_LIBS)" \

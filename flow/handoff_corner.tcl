@@ -21,11 +21,15 @@ foreach lib [concat $::env(CELL_LIBS) $::env(MACRO_LIBS)] {
 define_process_corner -ext_model_index 0 $::env(CORNER)
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 
-# The extractor only warns when it finds no wire, and then writes nothing
-file delete $::env(SPEF)
-write_spef $::env(SPEF)
-if {![file exists $::env(SPEF)]} {
-  error "no parasitics written to $::env(SPEF)"
+# The extractor only warns when it finds no wire, and then writes nothing.
+# Both views are written under partial names and renamed at the end, so that
+# a session stopped while writing leaves no view for make to take as done.
+set spef_part $::env(SPEF).part
+set liberty_part $::env(LIBERTY).part
+file delete $::env(SPEF) $::env(LIBERTY) $spef_part $liberty_part
+write_spef $spef_part
+if {![file exists $spef_part]} {
+  error "no parasitics written to $spef_part"
 }
 
 # ----------------------------------------------------------------------------
@@ -35,9 +39,14 @@ if {![file exists $::env(SPEF)]} {
 # The constraints have no driving cell on the ports, which would otherwise be
 # counted into every arc of the model. The SPEF is read again after them,
 # because a load set later is timed wrongly until then.
-read_spef -corner $corner $::env(SPEF)
+read_spef -corner $corner $spef_part
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-read_spef -corner $corner $::env(SPEF)
+read_spef -corner $corner $spef_part
 
-write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $::env(LIBERTY)
+write_timing_model -library_name $::env(DESIGN)_$corner -cell_name $::env(DESIGN) $liberty_part
+if {![file exists $liberty_part]} {
+  error "no timing model written to $liberty_part"
+}
+file rename $liberty_part $::env(LIBERTY)
+file rename $spef_part $::env(SPEF)

@@ -15,4 +15,8 @@ read_spef -corner slow $::env(SPEF)
 # Port delays are written against the register nearest the mean arrival
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
-write_sdc -no_timestamp $::env(RESULT)
+# Written under a partial name and renamed, so that a session stopped while
+# writing leaves no view for make to take as done
+file delete $::env(RESULT) $::env(RESULT).part
+write_sdc -no_timestamp $::env(RESULT).part
+file rename $::env(RESULT).part $::env(RESULT)
