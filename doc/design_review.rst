@@ -569,7 +569,10 @@ in the plan before the flow was changed.
        hold buffers by cause on the final databases of ``route_release``
        and ``route_balance`` (``route_balance``: clock report passes the
        line SRAMs' groups at SS, 60.4 to 67.7 ps; no hold buffer on an SRAM
-       input; sign-off hold +10.0 ps; 4,920 hold buffers, 3,305 on ports)
+       input; sign-off hold +10.0 ps; 4,920 hold buffers, 3,305 on ports).
+       Signed-off ``route_mend``: line SRAM groups 56.6 to 64.5 ps at SS, no
+       hold buffer on an SRAM input, hold +9.6 ps, 5,235 hold buffers, 3,437
+       on ports
    * - 13
      - FF cell delays run at about 0.57 of SS and wire delays do not, so a
        tree at 60 ps at SS lands at about 37.6 ps at FF, over a 35 ps bound.
@@ -581,7 +584,8 @@ in the plan before the flow was changed.
        ``route_release`` and ``route_balance``, clock report on the final
        databases: ``route_release`` 54.8 ps at SS and 42.1 ps at FF (FF
        missed); ``route_balance``, balanced on the registers at both
-       corners, 39.4 ps at SS and 37.5 ps at FF (both pass)
+       corners, 39.4 ps at SS and 37.5 ps at FF (both pass); signed-off
+       ``route_mend`` 49.6 ps at SS and 31.7 ps at FF (both pass)
    * - 14
      - A lower ``clk`` insertion alone leaves ``axi_clk`` late, and each bit
        from ``clk`` to ``axi_clk`` then needs about 57 ps of hold.
@@ -592,7 +596,9 @@ in the plan before the flow was changed.
      - Clock report ``axi_clk`` match at FF, sign-off hold at FF, hand-off
        check of ``route_release`` (``axi_clk`` +2.6 ps at FF, hold met at
        FF, hand-off check passes with 25.9 ps between model and flat
-       timing)
+       timing); signed-off ``route_mend``: -4.9 ps at FF, hold met at FF
+       with 38 ps of hold uncertainty between the clocks, hand-off check
+       26.9 ps
    * - 15
      - An FF band of 35 +/- 15 ps for the SRAM lead admits 20 ps, where the
        macro hold needs about 42 ps. About 1,650 pins would be up to 10 ps
@@ -607,7 +613,8 @@ in the plan before the flow was changed.
        hold buffer on an SRAM input and hold met in both; the four
        counter-cache write-data groups at 41.4 to 44.4 ps at SS in
        ``route_release`` (under the band) and 50.8 to 56.2 ps in
-       ``route_balance`` (in the band)
+       ``route_balance`` (in the band); signed-off ``route_mend``: no hold
+       buffer on an SRAM input, hold met, those groups 51.1 to 63.9 ps
    * - 16
      - A scan hop from an early-branch flop to a main-tree neighbour needs
        the branch lead plus 8 ps, the hold time and the derate, about 45 to
@@ -617,7 +624,7 @@ in the plan before the flow was changed.
        leaves the early branch only at ``scan_out``.
      - Scan order report, hold buffers on scan inputs, sign-off hold in
        shift and functional mode at FF, ``make scan-shift-check`` on
-       ``route_tree2``
+       ``route_tree2`` and on the signed-off ``route_mend`` (passes)
 
 The plan's rule for the clock nets above the leaves, double width and
 double spacing on M5 to M7, is built with double spacing at the default
@@ -715,10 +722,14 @@ Integrity-Tree Drain Buffer", section 16.
    * - Run ``route_mend`` (the same from an empty build folder at 5443157,
        checkout moved to 7157886 before the ECO stage)
      - Passed global route (spread 39.4 and 28.9 ps), detailed routing
-       (no marker after 14 passes) and the ECO stage (setup +45.4 ps, hold
-       +10.0 ps, 11 nets split for slew). The ECO route stage failed on
-       DRT-1231; resumed from it at d55d778, not finished when this table
-       was written.
+       (no marker after 14 passes) and the ECO stage (11 nets split for
+       slew). The ECO route stage failed on DRT-1231; resumed from it at
+       d55d778, it routed to no marker. SIGNOFF PASS: 28 checks pass, six
+       have nothing to judge. All six own checks pass (the clock report and
+       hand-off check run again at 0dc5175 on hand-off views written again
+       after a stop had cut one short): spread 49.6 ps at SS and 31.7 ps at
+       FF, ``axi_clk`` -4.9 ps at FF. Setup +45.4 ps, hold +9.6 ps with the
+       30 ps clock phase, 5,235 hold buffers, 10,739.2 um2, 54.3 mW at TT.
    * - Run ``route_fix`` (flow at 1c73335 from the tree stage's timing
        repair to global route, on ``route_release``'s tree-stage databases)
      - Global route passed its stop with no pin over the slew or capacitance

@@ -55,7 +55,12 @@ at FF. A divider built from a register on ``clk`` puts that register's
 clock-to-output delay and its wire between the two pins, so the parent must
 balance the divider's output against the ``clk`` pin to within the figure.
 The ``func`` constraints carry it as uncertainty between the two clocks,
-30 ps above the common 40 ps of setup and 8 ps of hold.
+30 ps above the common 40 ps of setup and 8 ps of hold. The signed-off
+block (run ``route_mend``) meets every path between the clocks with that
+figure applied. On its extracted wires at FF the paths into ``axi_clk``
+registers keep 15.0 ps of hold slack and those into ``clk`` registers
+12.5 ps, beyond the 30 ps (``scripts/crossing_slack.tcl``); at SS they keep
+81.5 and 63.3 ps of hold and 243.3 and 133.8 ps of setup.
 
 Under test the divider must be bypassed. In ``shift`` mode the tester drives
 ``axi_clk`` at 100 MHz in phase with ``clk`` (both at 10 ns), and the shift
@@ -241,15 +246,12 @@ which is the insertion delay of the block's tree ("Todi-ITDB Integrity-Tree
 Drain Buffer", section 17.8), and then has the budget from the clock edge at
 its own registers. The Liberty views time every pin against the block's
 clock pin with that insertion included. Release 1.0 has a ``clk`` register
-mean of 458.6 ps at SS and 273.2 ps at FF. The tree of release 1.1 is
-shorter: on the extracted wires of its latest routed block (run
-``route_balance``, which has not signed off) the ``clk`` register mean is
-421.8 ps at SS and 246.9 ps at FF, and its hand-off Liberty gives the
-``clk`` pin a clock tree path of 298.5 to 418.9 ps at SS and 185.6 to
-262.5 ps at FF on a rising edge (the model leaves out the 5% derate). The
-earlier run ``route_release`` gave 420.3 and 246.1 ps. A
-parent must balance to the release it integrates, and the figures of 1.1
-hold only once it is cut. The block was timed with a ``BUFx2_ASAP7_75t_R``
+mean of 458.6 ps at SS and 273.2 ps at FF. The tree of the signed-off
+block on main (run ``route_mend``) is shorter: on its extracted wires the
+``clk`` register mean is 427.9 ps at SS and 250.1 ps at FF, and its hand-off
+Liberty gives the ``clk`` pin a clock tree path of 305.7 to 412.9 ps at SS
+and 187.9 to 250.8 ps at FF on a rising edge (the model leaves out the 5%
+derate). A parent must balance to the release it integrates. The block was timed with a ``BUFx2_ASAP7_75t_R``
 driving every input and a 5 fF load on every output, so the parent must
 drive no weaker and load no more.
 

@@ -868,6 +868,13 @@ between registers, none on an SRAM input), its standard cells cover
 10,754.8 um2, and 3 cells are SLVT (0.00%). It did not sign off (slew of
 14 scan-enable pins).
 
+The signed-off block of run ``route_mend`` (section 17.9) holds 76,700
+routed instances with taps: 71,133 cells with a function and 5,567 taps.
+Its 5,235 hold buffers are 7.4% of the instances without taps and fill
+(3,437 on port inputs, 1,081 on scan inputs, 717 between registers, none on
+an SRAM input), and its standard cells cover 10,739.2 um2, 0.01% of them
+SLVT.
+
 17.2 Outline
 ------------
 
@@ -1100,11 +1107,13 @@ the middle of the die.
 17.7 Timing
 -----------
 
-The routed one-lane block (run ``route_one_lane``, full sign-off run 4)
-was timed with parasitics extracted from the layout, 40 ps of setup and
-8 ps of hold uncertainty and 5% derate. The worst slack at each corner is
-given below. Paths through the SRAMs rest on their typical-only timing
-views and are estimates.
+The signed-off block (run ``route_mend``, section 17.9) was timed by the
+sign-off command with parasitics extracted from the layout, 40 ps of setup
+and 8 ps of hold uncertainty, 5% derate (10% on the SRAMs), and 30 ps more
+of each on every path between ``clk`` and ``axi_clk`` for the phase of the
+two clock pins ("Todi-ITDB Integration", section 2). The worst slack at each
+corner is given below. Paths through the SRAMs rest on their typical-only
+timing views and are estimates.
 
 .. list-table::
    :header-rows: 1
@@ -1115,22 +1124,27 @@ views and are estimates.
      - Hold (ps)
      - Worst endpoint
    * - SS
-     - +12.8
-     - +25.4
-     - setup ``root_counters[51]``, hold ``input_data[291]`` from its port
+     - +45.4
+     - +21.2
+     - setup ``root_counters[53]``, hold the scan input of
+       ``entry_version[41]`` from a counter-cache register
    * - TT
-     - +250.3
-     - +15.2
-     - setup ``u_line_egress`` output gate enable, hold ``key_power[0][41]``
+     - +273.3
+     - +15.1
+     - setup a clock-gate clone of the fill gate from ``node_rsp_valid``,
+       hold the scan input of ``entry_version[572]``
    * - FF
-     - +331.1
-     - +7.8
-     - setup as at TT, hold ``line_addr[15]`` from ``staged_addr[15]``
+     - +369.7
+     - +9.6
+     - setup as at TT, hold the scan input of ``entry_version[121]``
 
 The shift mode meets setup by 5.40 ns at SS and hold by the same figures.
-Run 2 missed hold by up to 22.5 ps at FF and run 3 by 3.9 ps, each after
-clock edits of the ECO stage that it had judged on estimated wires. Run 4
-repairs hold in a third ECO pass on the extracted wires (section 17.9).
+The paths between the two clocks keep, beyond the 30 ps of phase, 12.5 ps
+(into ``clk``) and 15.0 ps (into ``axi_clk``) of hold slack at FF
+(``scripts/crossing_slack.tcl`` on the same database with its hand-off
+SPEF of each corner). Release
+1.0 met setup by 12.8 ps and hold by 7.8 ps on its own layout, without the
+phase figure.
 
 Every stage repairs hold with 10 ps of margin. The figure follows from the
 gap between the hold slack of the global-route estimate and that of the
@@ -1346,7 +1360,7 @@ of the clock report.
 
 .. list-table::
    :header-rows: 1
-   :widths: 24 16 15 15 15 15
+   :widths: 22 14 13 13 13 13 13
 
    * - Figure
      - Limit
@@ -1354,54 +1368,70 @@ of the clock report.
      - ``route_one_lane``, SS / FF
      - ``route_release``, SS / FF
      - ``route_balance``, SS / FF
+     - ``route_mend``, SS / FF
    * - ``clk`` mean insertion (ps)
      -
      - 479.4 / 277.7
      - 458.6 / 273.2
      - 420.3 / 246.1
      - 421.8 / 246.9
+     - 427.9 / 250.1
    * - ``clk`` spread (ps)
      - 60 at SS, 40 at FF
      - 103.3 / 72.1
      - 153.5 / 90.9
      - 54.8 / 42.1
      - 39.4 / 37.5
+     - 49.6 / 31.7
    * - Input port registers, lead over the ``clk`` mean (ps)
      - 0 +/- 15 without an early branch
      - not run
      - 12.1 / 4.6
      - E 36.8 / 24.1, others +4.5 / -1.6
      - E 33.7 / 23.8, others +3.1 / -2.5
+     - E 33.8 / 26.0, others +3.6 / +2.5
    * - ``axi_clk`` mean minus ``clk`` mean (ps)
      - within 10 at FF
      - -16.8 / -5.8
      - -9.4 / -5.5
      - -4.7 / +2.6
      - -8.3 / -0.5
+     - -16.1 / -4.9
    * - SRAM clock lead (ps)
      - 60 +/- 15 at SS, 35 +/- 15 at FF
      - 58.7 to 77.1 / 26.5 to 57.2
      - 56.8 to 66.6 / 28.7 to 44.6
      - 50.2 to 66.4 / 24.4 to 44.5
      - 62.9 to 67.9 / 30.1 to 39.8
+     - 58.9 to 71.8 / 26.9 to 41.9
    * - SRAM pin group lead over the mean of its launching registers (ps)
      - 60 +/- 15 at SS
      - not run
      - 17.1 to 87.8 / 9.3 to 59.5
      - 41.4 to 70.5 / not judged
      - 50.8 to 71.4 / not judged
+     - 51.1 to 71.3 / not judged
    * - SRAM hold lead margin of the worst launching register, FF (ps)
      - 0 or more
      - not run
      - -64.8 to -12.8
      - -49.2 to -0.2, no hold buffer on an SRAM input
      - -41.4 to -8.8, no hold buffer on an SRAM input
+     - -50.3 to -6.4, no hold buffer on an SRAM input
    * - Register clock slew, worst at TT (ps)
      - 60
      - 98.9
      - 45.9
      - not taken
      - not taken
+     - 40.3 (sign-off command)
+
+The ``route_mend`` column is the final database of the signed-off run
+(section 17.9; run record "Route: the line-port and staging mends laid out
+and signed", sections 4 and 5), with the mended RTL and the 30 ps phase
+between the clocks. It passes every bound of the clock report. Extraction
+added 10.2 ps of spread at SS and 2.8 ps at FF to its global-route figures
+(39.4 and 28.9 ps).
 
 The ``route_balance`` column is the final database of ``make signoff``
 from an empty build folder at 543c076, with the branch balance on the

@@ -65,6 +65,7 @@ route_mend         clock tree    +76.7      0         +8.7   n/a          n/a   
 route_mend         global route  +38.0      0         -1.3   0            n/a      10,888.7  76,530     n/a
 route_mend         routed        +45.4      n/a       +1.6   0            0        n/a       n/a        n/a
 route_mend         ECO           +45.4      0         +10.0  0            312      n/a       n/a        n/a
+route_mend         ECO route     +45.4      0         +9.6   0            0        10,739.2  76,700     5,235
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -97,6 +98,7 @@ route_balance      global route  34.2       31.0
 route_balance      final         39.4       37.5
 mend_early         global route  42.5       27.8
 route_mend         global route  39.4       28.9
+route_mend         final         49.6       31.7
 =================  ============  =========  =========
 
 ``route_tree2`` is the full flow from an empty build folder at df8dc8c,
@@ -130,9 +132,13 @@ whose stop allows for both; its checkout moved to 934fa1e and then 7157886
 before the ECO stage. The ECO row gives the stage's own figures (changed
 nets on estimates) and the markers that its route left. The ECO route stage
 then failed on DRT-1231, and the run was resumed from that stage at
-d55d778, which routed to no marker and wrote the final database; its
-sign-off had not finished when this table was written
-(``route_mend.rst``).
+d55d778, which routed to no marker and wrote the final database. The ECO
+route row gives the sign-off run's slack (worst over SS, TT and FF) and
+area on that final database; instances are the cell audit's 71,133 plus
+5,567 taps. The sign-off ended in SIGNOFF PASS, and all six own checks
+passed, two of them run again at 0dc5175 on hand-off views written again
+(``route_mend.rst``, section 5; ``runs/reports/signoff_route_mend.txt``,
+``own_checks_route_mend.txt``).
 
 ``route_fix`` is the flow at 1c73335, which repairs slew with ``scan_en``
 free, from the tree stage's timing repair to global routing, on a copy of

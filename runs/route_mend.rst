@@ -137,25 +137,84 @@ kept (``make -o build/todi_itdb/6_eco.odb signoff SIGNOFF_ARGS=--record``).
 Its first attempt stopped on the same pin; the second, without that net's
 wires, left no marker. The final database and GDS followed, with the cell
 audit passing (SLVT 0.01% of the standard cells) and 5,235 hold buffers
-(3,437 on input ports, 1,081 on scan inputs, 717 between registers). The
-hand-off views and the sign-off run were still running when this record
-was written.
+(3,437 on input ports, 1,081 on scan inputs, 717 between registers). A
+stop then ended the run while the hand-off wrote the SPEF of the fast
+corner, which it left cut short.
 
-5. Not done
+5. Sign-off
 ===========
 
-- ``route_mend`` had not finished when this record was written: its
-  hand-off views, sign-off and own checks are not recorded here, and nothing above says that the mended
-  block signs off. The retry loop of the ECO route stage repeats the ECO
-  stage's, and the two are not yet one procedure.
+The run was resumed from the ECO route stage's database at d55d778
+(``make -o build/todi_itdb/6_eco_route.odb signoff SIGNOFF_ARGS=--record``).
+The sign-off command (1.6d) ended in SIGNOFF PASS in about 55 min: 28 checks pass
+and six have nothing to judge (``runs/reports/signoff_route_mend.txt``).
+Its figures, from its report:
+
+=================================  ==========================================
+Figure                             ``route_mend``, final database
+=================================  ==========================================
+Setup, func, SS / TT / FF          +45.4 / +273.3 / +369.7 ps
+Hold, func, SS / TT / FF           +21.2 / +15.1 / +9.6 ps
+Setup, shift, SS                   +5.40 ns
+Clock slew at register pins, TT    40.3 ps (limit 60)
+Port registers from the mean, SS   52.3 ps for ``clk`` (limit 62.5)
+Power at TT, workload              54.3 mW (clock network 5.2, SRAMs 40.9)
+Static IR drop                     1.68% on VDD and on VSS, 11.8 mV
+Standard-cell area                 10,739.2 um2
+Coverage                           1,009 of 1,009 lines, 444 of 448 branches
+Mutants                            28 of 30 over all modules, 19 of 20 in
+                                   control logic (survivors 6, 29 and 98)
+=================================  ==========================================
+
+Every path between ``clk`` and ``axi_clk`` carries the 30 ps of pin phase
+in its uncertainty (70 ps of setup, 38 ps of hold), so the slack above is
+met with that phase either way.
+
+In the own-check loop that follows, the scan shift, four-state reset, cell
+audit and final floorplan checks passed. The clock report failed, since it
+read the fast SPEF that the stop had cut short::
+
+   [ERROR STA-1670] build/todi_itdb/handoff/todi_itdb_fast.spef line 4746680, syntax error
+
+The hand-off check then started to rebuild the tree stage, because ``make
+-o`` is not passed to the sub-make of each own check, and the stages before
+the ECO were stamped with an older ``flow/hold.tcl``. It was stopped before
+it wrote any database. The hand-off views now go under a partial name and
+are renamed when written (0dc5175), so a stopped session leaves none behind
+that make takes as done. The views were written again from the same final
+database at 0dc5175 (``make -o build/todi_itdb/final.odb handoff``), and the
+clock report and hand-off check were run at top level with the variables
+of the loop. Both passed (``runs/reports/own_checks_route_mend.txt``):
+
+- ``clk`` spread 49.6 ps at SS and 31.7 ps at FF (limits 60 and 40), E
+  33.8 and 26.0 ps, the other port registers 3.6 and 2.5 ps off the mean,
+  SRAM clock pins 58.9 to 71.8 ps ahead at SS and 26.9 to 41.9 ps at FF,
+  pin-group leads 51.1 to 71.3 ps at SS, ``axi_clk`` -4.9 ps against
+  ``clk`` at FF, no hold buffer on an SRAM input;
+- the hand-off model's ``drain_data[0]`` path within 26.9 ps of the flat
+  timing, every port a LEF pin. The SS Liberty gives the ``clk`` pin a
+  clock tree path of 305.7 to 412.9 ps on a rising edge, and the FF
+  Liberty 187.9 to 250.8 ps.
+
+The routed layout is ``layout_route_mend.png``.
+
+6. Not done
+===========
+
+- ``route_mend`` is not a run from one checkout (section 4). Each stage ran
+  with the scripts that it has at d55d778, except that the stages before
+  the ECO read a ``flow/hold.tcl`` whose ECO slew split differs; only the
+  ECO stage calls that procedure. Two own checks were run outside the
+  ``make signoff`` loop (section 5). The retry loop of the ECO route stage
+  repeats the ECO stage's, and the two are not yet one procedure.
 - The trial of section 3 is not a run of the flow from one checkout: its
   global-route database is the one that ``mend_early`` wrote at its stop.
   Its sign-off was run in two parts, and the bench, mutant, RTL, macro,
   routing, DRC, clock, constraint and exception checks were not run on it.
-- Hold buffers: 4,559 at the tree stage and 4,998 on the trial's final
-  database (3,199 on input ports, 1,081 on scan inputs, 718 between
+- Hold buffers: 4,559 at the tree stage and 5,235 on ``route_mend``'s
+  final database (3,437 on input ports, 1,081 on scan inputs, 717 between
   registers), against 4,136 and 4,920 in ``route_balance``. The 30 ps phase
   of the crossing paths adds to them. The target of at most 4,000 is still
   missed.
-- Power at TT on the trial's final database is 54.2 mW, over release
+- Power at TT on ``route_mend``'s final database is 54.3 mW, over release
   1.0's 52.6 mW.
