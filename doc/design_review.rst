@@ -730,6 +730,15 @@ Integrity-Tree Drain Buffer", section 16.
        after a stop had cut one short): spread 49.6 ps at SS and 31.7 ps at
        FF, ``axi_clk`` -4.9 ps at FF. Setup +45.4 ps, hold +9.6 ps with the
        30 ps clock phase, 5,235 hold buffers, 10,739.2 um2, 54.3 mW at TT.
+       ``make signoff`` again at b7a9be0 on the same database: same verdict
+       and figures, six own checks pass in the loop. Release run: SIGNOFF
+       PASS, 29 checks, 18 figures agree with ``runs/signoff.csv``.
+   * - Run ``route_repeat`` (``make signoff SIGNOFF_ARGS=--record`` from an
+       empty build folder at 0dc5175, checkout untouched)
+     - Files equal to ``route_mend``'s up to the scan order; the tree
+       stage's mirroring differed in one register, and global route
+       stopped the run on hold (-10.1 ps against -10 ps; setup +41.4 ps,
+       spread 41.1 and 27.3 ps).
    * - Run ``route_fix`` (flow at 1c73335 from the tree stage's timing
        repair to global route, on ``route_release``'s tree-stage databases)
      - Global route passed its stop with no pin over the slew or capacitance

@@ -66,6 +66,8 @@ route_mend         global route  +38.0      0         -1.3   0            n/a   
 route_mend         routed        +45.4      n/a       +1.6   0            0        n/a       n/a        n/a
 route_mend         ECO           +45.4      0         +10.0  0            312      n/a       n/a        n/a
 route_mend         ECO route     +45.4      0         +9.6   0            0        10,739.2  76,700     5,235
+route_repeat       clock tree    +76.7      0         +8.7   n/a          n/a      10,826.5  75,877     4,559
+route_repeat       global route  stopped    stopped   -10.1  0            n/a      n/a       n/a        n/a
 =================  ============  =========  ========  =====  ===========  =======  ========  =========  ======
 
 The ``clk`` register spread of the clock tree rows is given below, in ps,
@@ -99,6 +101,7 @@ route_balance      final         39.4       37.5
 mend_early         global route  42.5       27.8
 route_mend         global route  39.4       28.9
 route_mend         final         49.6       31.7
+route_repeat       global route  41.1       27.3
 =================  ============  =========  =========
 
 ``route_tree2`` is the full flow from an empty build folder at df8dc8c,
@@ -138,7 +141,16 @@ area on that final database; instances are the cell audit's 71,133 plus
 5,567 taps. The sign-off ended in SIGNOFF PASS, and all six own checks
 passed, two of them run again at 0dc5175 on hand-off views written again
 (``route_mend.rst``, section 5; ``runs/reports/signoff_route_mend.txt``,
-``own_checks_route_mend.txt``).
+``own_checks_route_mend.txt``). ``make signoff`` run again on that
+database at b7a9be0 gave the same verdict and figures with all six own
+checks in its loop, and the release run passes on it.
+
+``route_repeat`` is ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder at 0dc5175, with the checkout untouched. Its files equal
+``route_mend``'s up to the scan order; the tree stage's mirroring turned one
+register the other way, global route differed, and the check ahead of
+detailed routing stopped it on hold (-10.1 ps against -10 ps;
+``route_mend.rst``, section 7).
 
 ``route_fix`` is the flow at 1c73335, which repairs slew with ``scan_en``
 free, from the tree stage's timing repair to global routing, on a copy of

@@ -182,9 +182,14 @@ the ECO were stamped with an older ``flow/hold.tcl``. It was stopped before
 it wrote any database. The hand-off views now go under a partial name and
 are renamed when written (0dc5175), so a stopped session leaves none behind
 that make takes as done. The views were written again from the same final
-database at 0dc5175 (``make -o build/todi_itdb/final.odb handoff``), and the
-clock report and hand-off check were run at top level with the variables
-of the loop. Both passed (``runs/reports/own_checks_route_mend.txt``):
+database at 0dc5175 (``make -o build/todi_itdb/final.odb handoff``).
+
+``make signoff SIGNOFF_ARGS=--record`` was then run again on the same final
+database at b7a9be0, with ``-o`` on ``final.odb``, ``final.def`` and
+``final.gds`` and ``MAKE`` set to pass the same ``-o`` to each own check's
+sub-make. The sign-off command gave the same check lines and figures as
+before, and ``runs/signoff.csv`` came out unchanged. All six own checks
+passed in the loop (``runs/reports/own_checks_route_mend.txt``):
 
 - ``clk`` spread 49.6 ps at SS and 31.7 ps at FF (limits 60 and 40), E
   33.8 and 26.0 ps, the other port registers 3.6 and 2.5 ps off the mean,
@@ -198,15 +203,63 @@ of the loop. Both passed (``runs/reports/own_checks_route_mend.txt``):
 
 The routed layout is ``layout_route_mend.png``.
 
-6. Not done
+6. Release run
+==============
+
+``signoff run signoff/todi_itdb.toml -j 4 --release`` on the same final
+database, started at 0dc5175 (the checkout moved to b7a9be0 during it, which
+changes only records and adds ``scripts/crossing_slack.tcl``), ended in
+SIGNOFF PASS: 29 checks pass, and five have nothing to judge. Its record
+check compares the run's 18 figures with ``runs/signoff.csv`` of the sign-off
+run, and all agree (``runs/reports/signoff_release_route_mend.txt``).
+
+7. Run route_repeat: the flow again from an empty build folder
+==============================================================
+
+``route_repeat`` is ``make signoff SIGNOFF_ARGS=--record`` from an empty
+build folder at 0dc5175, with the checkout untouched, to show that the flow
+of one commit rebuilds ``route_mend``. Synthesis, floorplan, supply grid,
+placement, scan, the tree and the scan order gave files equal byte for byte
+to ``route_mend``'s, up to ``4_2_scan_order.odb``. The tree stage's repair
+(``4_cts.odb``) differs in one cell: ``optimize_mirroring`` mirrored 23,932
+instances where ``route_mend``'s mirrored 23,933, and the register
+``u_counter_cache.merged[468]_reg`` stands at the same place with the
+orientation FS instead of S. The stage's reports, rounded to 0.1 ps, are the
+same. Global route then differed widely (figures of the report of the check
+ahead of detailed routing):
+
+=========================  ================  ================
+Global route               ``route_mend``    ``route_repeat``
+=========================  ================  ================
+Setup / hold (ps)          +38.0 / -1.1      +41.4 / -10.1
+``clk`` mean at SS (ps)    459.7             471.4
+Spread at SS / FF (ps)     39.4 / 28.9       41.1 / 27.3
+SRAM leads at SS (ps)      60.2 to 79.7      57.4 to 82.7
+Pins over the slew limit   4                 6
+=========================  ================  ================
+
+``route_repeat`` stopped at the check ahead of detailed routing on hold,
+0.1 ps past the 10 ps that the check allows (``global_route: not ready for
+detailed routing: setup 41.4 ps, hold -10.1 ps``). OpenROAD's own tracker
+records mirroring in detailed placement as not repeating run to run (pull
+request "dpl: make optimize_mirroring deterministic"), and global routing
+likewise. The flow therefore does not rebuild ``route_mend`` exactly from
+the committed files, and the check after global route may stop a run whose
+tree stage passed.
+
+8. Not done
 ===========
 
 - ``route_mend`` is not a run from one checkout (section 4). Each stage ran
   with the scripts that it has at d55d778, except that the stages before
   the ECO read a ``flow/hold.tcl`` whose ECO slew split differs; only the
-  ECO stage calls that procedure. Two own checks were run outside the
-  ``make signoff`` loop (section 5). The retry loop of the ECO route stage
+  ECO stage calls that procedure. The retry loop of the ECO route stage
   repeats the ECO stage's, and the two are not yet one procedure.
+- The flow does not repeat itself from one commit (section 7): the tree
+  stage's mirroring differed in one cell, global route by 9.0 ps of hold,
+  and the repeat stopped at global route. Leaving out the mirroring, or
+  fixing the order of its work, was not tried, and no run from one commit
+  has reached sign-off with the mends.
 - The trial of section 3 is not a run of the flow from one checkout: its
   global-route database is the one that ``mend_early`` wrote at its stop.
   Its sign-off was run in two parts, and the bench, mutant, RTL, macro,

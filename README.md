@@ -18,18 +18,17 @@ hash lane and node port in the north band.
 
 ## Status
 
-The block on main is signed off in run `route_mend`, and release 1.0
-(commit 5a06c1c, tag `v1.0`) stays the released design until release 1.1
-is cut (section "Release"). The RTL, frozen at 7c3dd80, mends two port
-faults of release 1.0. The line out register loads only while it is empty,
-so the line port hands over at most one line every two cycles after a stall
-with `line_ready` low. `STARTED` is set from the first line inside the
-region in the input register, ahead of its walk, so that no staging write
-answered OKAY is passed over at the next `ENABLE` rise. The functional
-constraints bound the phase of `axi_clk` against `clk` at the pins to 30 ps
-either way, at SS and FF, and every path between the two clocks takes it as
-uncertainty: 70 ps of setup and 38 ps of hold ("Todi-ITDB Integration",
-section 2).
+The block on main is signed off in run `route_mend`, and release 1.0 (commit
+5a06c1c) stays the released design until release 1.1 is cut (section
+"Release"). The RTL, frozen at 7c3dd80, mends two port faults of release
+1.0. The line out register loads only while it is empty, so the line port
+hands over at most one line every two cycles after a stall with `line_ready`
+low. `STARTED` is set from the first line inside the region in the input
+register, ahead of its walk, so that no staging write answered OKAY is
+passed over at the next `ENABLE` rise. The functional constraints bound the
+phase of `axi_clk` against `clk` at the pins to 30 ps either way, at SS and
+FF, and every path between the two clocks takes it as uncertainty: 70 ps of
+setup and 38 ps of hold ("Todi-ITDB Integration", section 2).
 
 Run `route_mend` is `make signoff SIGNOFF_ARGS=--record` from an empty build
 folder at 5443157. Its checkout moved to 934fa1e during detailed routing,
@@ -41,13 +40,26 @@ whose only difference is in the procedure that the ECO stage alone calls.
 The sign-off command ends in SIGNOFF PASS: 28 checks pass, and six have
 nothing to judge (no frozen view, no antenna rules in the kit, no rebuilt
 view, no hardened block, no fault of the project's own, and the record that
-the run itself writes). The six own checks pass. A stop had cut short the
-hand-off view of the fast corner, so the clock report in the sign-off loop
-failed on a syntax error in that SPEF; the hand-off views were written again
-from the same final database at 0dc5175, which writes each view under a
-partial name, and the clock report and the hand-off check were run again on
-them (`runs/reports/own_checks_route_mend.txt`). `signoff/pending` is empty.
-Records: `runs/route_mend.rst`, `runs/reports/signoff_route_mend.txt`.
+the run itself writes). A stop had cut short the hand-off view of the fast
+corner, which failed the clock report in that run's own-check loop; the
+hand-off views were written again from the same final database at 0dc5175,
+which writes each view under a partial name. `make signoff` run again on
+that database at b7a9be0 (with `-o` on the final files, passed to the own
+checks' sub-makes) gives the same verdict and figures, and all six own
+checks pass in its loop. The release run (`signoff run --release`) on the
+same database ends in SIGNOFF PASS with 29 checks passing, and its 18
+figures agree with `runs/signoff.csv`. `signoff/pending` is empty. Records:
+`runs/route_mend.rst`, `runs/reports/signoff_route_mend.txt`,
+`runs/reports/signoff_release_route_mend.txt`,
+`runs/reports/own_checks_route_mend.txt`.
+
+The flow does not yet rebuild this result exactly from one commit. Run
+`route_repeat`, the same from an empty build folder at 0dc5175, matched
+`route_mend` byte for byte up to the scan order; then the tree stage's
+mirroring turned one register the other way, global route came out
+differently, and the check ahead of detailed routing stopped the run on a
+hold slack of -10.1 ps against the -10 ps it allows (`runs/route_mend.rst`,
+section 7).
 
 The table compares the targets with the measured results of `route_mend`
 (`make signoff`, parasitics extracted from the routed layout), unless another
@@ -185,7 +197,7 @@ each own check failing on a bad input from `tests/cases/`.
 
 ### Release 1.0
 
-Release 1.0 is commit 5a06c1c (tag `v1.0`), RTL frozen at d6742e2. Its
+Release 1.0 is commit 5a06c1c, RTL frozen at d6742e2. Its
 sign-off run, `route_one_lane` (`make signoff` with `--record`, first stages
 at 0c473fc, checkout moved to 76a22dc before the ECO stage, three ECO passes
 on the wires that the pass before had left), ends in SIGNOFF PASS with 28
@@ -211,8 +223,10 @@ registers, before and after the SRAM branches hang on the tree. The ECO
 stage only repairs timing and slew on the extracted wires, without clock
 edits, and hold buffers come from the RVT buffers alone.
 
-Its candidate is the signed-off block of `route_mend` above; the release
-bars (`signoff run --release`) are given in the run record. The table
+Its candidate is the signed-off block of `route_mend` above, which passes
+the release bars (`signoff run --release`). It is not cut as 1.1: it misses
+the hold-buffer and power targets below, and the flow does not yet repeat
+it from one commit (section "Status"). The table
 compares it with release 1.0 and with `route_balance`, the last 1.1 run
 before the mends, which failed sign-off on 14 scan-enable pins over the
 slew limit.
